@@ -1,0 +1,319 @@
+Betimes-TWE interface
+=====================
+
+Betimes-TWE walks a Barnes-Hut octree without a stack. The host loads a tree
+of up to 2,048 nodes over the input link, commits it, and then sends group
+descriptors. For every group the chip walks the tree and returns the
+interaction list over the output link. This note gives what is seen at the
+ports and in the registers, to the level that a testbench can check.
+
+Ports
+-----
+
+============ ===== ===== ===================================================
+Port         Dir   Width Function
+============ ===== ===== ===================================================
+clk          in    1     core clock, 118 MHz; scan shift clock in test mode
+rst_n        in    1     chip reset, active low, asynchronous
+test_mode    in    1     0 in normal operation; 1 selects test clocking
+scan_en      in    1     scan shift enable, 0 in normal operation
+scan_in      in    4     scan chain inputs
+scan_out     out   4     scan chain outputs
+in_clk       in    1     forwarded link clock, 100 MHz
+in_data      in    16    input beat
+in_valid     in    1     beat valid
+in_ready     out   1     chip can take beats
+out_clk      out   1     forwarded output clock, in_clk divided by two
+out_data     out   32    output beat, one per out_clk edge
+out_valid    out   1     output word valid
+out_ready    in    1     receiver can take words
+============ ===== ===== ===================================================
+
+In normal operation test_mode and scan_en are held at 0.
+
+Node format
+-----------
+
+A node is one 128-bit word. Nodes are stored in depth-first order, so the
+children of node n start at n+1 and the skip pointer of n names the first
+node after its subtree.
+
+========= ======= ==========================================================
+Bits      Field   Meaning
+========= ======= ==========================================================
+31:0      x       center of mass, unsigned fixed point
+63:32     y
+95:64     z
+111:96    radius  squared opening radius, coded as below
+122:112   skip    address of the next node after this subtree
+123       leaf    1 for a leaf
+127:124   count   particle count of a leaf (carried, not used by the walk)
+========= ======= ==========================================================
+
+The radius code holds a 6-bit exponent e (bits 15:10) and a 10-bit mantissa m
+(bits 9:0). The squared opening radius is ``r2 = (1024 + m) * 2**e``.
+
+Opening test
+------------
+
+Each group descriptor holds a box, ``min`` and ``max`` for each axis, as
+32-bit unsigned values. For a node with center c the test computes, per axis,
+``d = max(0, min - c, c - max)``, with the differences taken in signed
+arithmetic wide enough to be exact. ``d`` fits in 32 bits.
+
+Let ``L`` be the bit length of the largest of the three distances (0 for
+zero) and ``s = max(0, L - 12)``. Each distance is shifted right by ``s`` and
+truncated, ``t = d >> s``, so every ``t`` is below 4096. With
+``S = tx*tx + ty*ty + tz*tz`` the node is *accepted* when
+``S * 2**(2*s) > r2``, compared exactly. Because truncation never makes a
+distance longer, a node is never accepted that the exact distance would open.
+
+Walk rules
+----------
+
+A walk starts at node 0. For the node n under test:
+
+- a leaf gives a list entry, with flag 1 if it was opened (not accepted) and
+  flag 0 if accepted; the next node is its skip pointer;
+- an accepted internal node gives an entry with flag 0; the next node is its
+  skip pointer;
+- an internal node that is not accepted gives no entry; the next node is n+1.
+
+The walk ends when the next node, computed in 12 bits, is not greater than n
+or is not below the committed node count. A skip pointer of 0 therefore ends
+the walk. Every walk over any memory contents ends within 2,048 tests.
+
+A list entry is 12 bits: the flag in bit 11 and the node address in bits
+10:0.
+
+Input link
+----------
+
+Beats are taken at the rising edge of in_clk. A beat is transferred at every
+rising edge at which in_valid is high, while the chip is out of reset.
+in_ready is a registered output. When it falls, the host must stop within
+four in_clk edges after the falling edge at the pin; the chip takes every
+beat sent until then. in_valid may stay high while in_ready is high. A beat
+with in_valid high sent after that allowance while in_ready is low is an
+error of the host, and the chip may drop it.
+
+in_ready is low while the link domain is in reset, from a core reset command
+until the core has finished its reset handshake, from a link reset command
+until the link reset has ended, and when the input FIFO is nearly full.
+
+Packets
+~~~~~~~
+
+A packet is a header beat followed by payload beats. Bits 15:12 of the header
+hold the opcode. Multi-beat fields are sent low half first.
+
+====== ============ ====== ==================================================
+Opcode Packet       Beats  Header bits 11:0 and payload
+====== ============ ====== ==================================================
+0x0    NOP          1      ignored
+0x1    NODE_WRITE   9      bits 10:0 node address; 8 beats of node bits
+                           15:0 first, 127:112 last
+0x2    TREE_COMMIT  1      node count, 1 to 2048
+0x3    GROUP        13     group tag; 12 beats: min x, min y, min z, max x,
+                           max y, max z, each 32 bits, low half first
+0x4    REG_WRITE    3      bits 7:0 register address; 2 beats of data
+0x5    REG_READ     1      bits 7:0 register address
+0x6    CORE_RESET   1      resets the core domain
+0x7    LINK_RESET   1      resets the output link
+0x8-F  reserved     1      answered with a BAD_OPCODE status
+====== ============ ====== ==================================================
+
+Packets take effect in the order sent, with these rules:
+
+- A NODE_WRITE clears the committed tree at once. It is held until every
+  lane is idle (no walk, no request and no read in flight), then written.
+- TREE_COMMIT with a count from 1 to 2048 commits the tree. Any other count
+  leaves the tree uncommitted and is answered with BAD_COMMIT.
+- A GROUP while no tree is committed is answered with NO_TREE and is not
+  walked. Otherwise it waits until a lane has a free walk slot.
+- A REG_READ is answered by a REG_READ status frame. It reads the register
+  when the decoder reaches the packet, so a counter need not yet include the
+  walks of earlier groups.
+
+Output link
+-----------
+
+The output link runs on the link clock. out_clk toggles at every rising
+edge of in_clk, so its period is 20 ns. out_data and out_valid change only
+together with an edge of out_clk, and the receiver samples them with a
+delayed copy of out_clk.
+
+A word is 64 bits and takes one out_clk period. Its first beat, bits 31:0,
+starts at the rising edge of out_clk, and its second beat, bits 63:32, at the
+falling edge. out_valid is high for both beats of a word. While out_valid is
+low, out_data is 0.
+
+A word starts only at a rising edge of out_clk. The chip samples out_ready
+at every rising edge of in_clk. After out_ready is sampled low, at most two
+more words start. A word that has started is always finished.
+
+out_clk runs from the release of the link-domain reset. It stops low during
+a link reset.
+
+List frames
+~~~~~~~~~~~
+
+Everything on the output link comes in frames of two words (128 bits). Word
+0 holds frame bits 63:0 and is sent first. Bits 7:0 of every frame are the
+header: the kind in bits 7:5 and the walk slot in bits 4:0. Entry i (0 to 9)
+lies in bits 8+12i+11 to 8+12i.
+
+===== ========== ===========================================================
+Kind  Name       Contents
+===== ========== ===========================================================
+0     BODY       entries 0 to 9 are list entries
+1     START      entry 0 is the group tag, entries 1 to 9 list entries
+2     END        entry 0 is n (0 to 9), entries 1 to n are list entries
+3     START_END  entry 0 the group tag, entry 1 n (0 to 8), entries 2 to
+                 n+1 list entries
+4     STATUS     a status frame, slot field 0, layout below
+===== ========== ===========================================================
+
+Bits that a frame does not use are 0. The walk slot is ``lane * 8 + slot``
+(slot 0 to 5). A walk's frames follow in list order: a walk with at most 8
+entries sends one START_END; a longer walk sends START as soon as it holds 9
+entries, BODY each time it holds 10 more, and END with the rest (possibly
+none). Frames of different walks, and status frames, interleave in an order
+that is free. The host binds a walk slot to a tag at each START or
+START_END.
+
+Status frames
+~~~~~~~~~~~~~
+
+========= ==================================================================
+Bits      Field
+========= ==================================================================
+7:0       header, kind 4 and slot 0
+15:8      code
+23:16     register address
+55:24     data
+67:56     group tag
+========= ==================================================================
+
+==== ============ =========================================================
+Code Name         Fields
+==== ============ =========================================================
+0x01 REG_READ     address and data of the register read
+0x02 NO_TREE      tag of the refused group
+0x03 BAD_OPCODE   data bits 15:0 hold the header beat
+0x04 BAD_COMMIT   data bits 11:0 hold the count
+0x05 CORE_RESET   sent once the core reset has ended
+==== ============ =========================================================
+
+Registers
+---------
+
+Registers are 32 bits wide and reached by REG_WRITE and REG_READ. Addresses
+that are not listed read 0 and ignore writes.
+
+======= ============ ==== ============== =======================================
+Address Name         Type Reset          Contents
+======= ============ ==== ============== =======================================
+0x00    ID           RO   0x7E05_LL01    LL is the lane count
+0x01    CTRL         RW   lanes, 1       bits 2:0 lane enable (1 per lane
+                                         present), bit 3 prefetch enable
+0x02    STATUS       RO   0              bit 0 tree committed, bit 1 a walk in
+                                         flight, bits 27:16 node count
+0x03    SCRATCH      RW   0              any value
+0x04    CLEAR        WO                  1 in bit 0 clears the counters, 1 in
+                                         bit 1 clears the monitors
+0x08    GROUPS_DONE  RO   0              walks ended
+0x09    TESTS        RO   0              node tests made
+0x0A    REFUSED      RO   0              groups refused with NO_TREE
+0x0B    BUSY_CYCLES  RO   0              core cycles with a walk in flight
+0x10-13 BANK_LAT     RO   0x0000_00FF    per bank: bits 7:0 least, bits 15:8
+                                         most read latency seen, bits 31:16
+                                         reads measured (stops at 0xFFFF)
+0x14    LOOP         RO   0x0000_00FF    bits 7:0 least, 15:8 most skip-loop
+                                         time seen, bits 31:16 loops measured
+======= ============ ==== ============== =======================================
+
+A disabled lane gets no new groups and finishes its walks. Counters wrap.
+
+The read latency of a bank is counted in core cycles from the start of the
+cycle in which a lane's request is granted to the edge at which the data is
+registered at the lane. The skip-loop time is counted from the start of the
+grant cycle of a demand request to the edge at which the test result of
+that node is registered. Demand tests
+that waited because the list writer could not take results are not
+measured.
+
+Resets
+------
+
+There are three resets.
+
+================ =============================================================
+Reset            Effect
+================ =============================================================
+rst_n            Resets both domains and both dual-clock FIFOs. Asserted
+                 asynchronously, released in each domain through its own
+                 synchronizer. Must be low for at least 100 ns.
+CORE_RESET       Resets the core domain, except the FIFO pointers and the
+                 decoder's resynchronization state. The core is held in reset
+                 for at least 4 core cycles.
+LINK_RESET       Resets the output sequencer. Held for 4 link cycles, starting
+                 at a word boundary with out_clk low.
+================ =============================================================
+
+Core reset command
+~~~~~~~~~~~~~~~~~~
+
+in_ready falls within two link cycles after the CORE_RESET header is taken.
+The command crosses to the core as a request level beside its own entry in
+the input FIFO. The core answers with an acknowledge level, and the request
+falls once the acknowledge is seen.
+
+During the reset every walk is dropped, with its partial list frames. A
+frame that was not wholly written into the list buffer is discarded, so the
+host never sees half a frame. Node writes that were held are dropped. The
+decoder discards every packet before the command that it had not yet
+processed. The counters and monitors are cleared. CTRL, SCRATCH, the
+committed tree and its node count are kept.
+
+After the reset the chip sends one CORE_RESET status frame, then takes the
+packet that followed the command. Every walk whose last frame (END or
+START_END) had not been sent before that status frame was cut.
+
+Link reset command
+~~~~~~~~~~~~~~~~~~
+
+in_ready falls within two link cycles after the LINK_RESET header is taken.
+The chip keeps taking the beats that the host may still send, and the input
+framing state is kept, so the packets after the command are taken as sent.
+Eight link cycles after in_ready falls, the output link waits for the end of
+the word in flight, holds out_clk and out_valid low for 4 link cycles, and
+restarts its sequencer. The first word after the reset is word 0 of the
+frame whose word 1 had not been sent; a frame that was half sent is sent
+again from its header. in_ready rises again after the reset. The core is
+not affected.
+
+Reset timing
+~~~~~~~~~~~~
+
+After rst_n rises, in_ready rises within 8 link cycles and out_clk starts
+toggling. A beat may be sent at the first rising edge of in_clk at which
+in_ready is high at the pin. A packet sent in the first link cycle after a
+command's reset has ended is taken as sent.
+
+Order and shared resources
+--------------------------
+
+- Several lanes can request one bank in one cycle. The bank grants one; the
+  others wait. Which lane is served first is free, and the lists do not
+  depend on it.
+- Node writes never meet reads in flight, since a node write waits until
+  every lane is idle.
+- Frames of different walks and status frames share the list buffer and
+  interleave freely. Each walk's own frames keep their order.
+- When out_ready falls in mid-word, the word is finished. Up to two more
+  words may start.
+- When the list buffer is full, the list writers and then the lanes stall.
+  No entry is dropped.
+- A reset command among packets acts at its place in the packet stream, as
+  described above.
