@@ -125,10 +125,12 @@ Opcode Packet       Beats  Header bits 11:0 and payload
 
 Packets take effect in the order sent, with these rules:
 
-- A NODE_WRITE clears the committed tree at once. It is held until every
-  lane is idle (no walk, no request and no read in flight), then written.
-- TREE_COMMIT with a count from 1 to 2048 commits the tree. Any other count
-  leaves the tree uncommitted and is answered with BAD_COMMIT.
+- A NODE_WRITE is held until every lane is idle (no walk, no request and no
+  read in flight). It then clears the committed tree and is written.
+- TREE_COMMIT with a count from 1 to 2048 waits until every lane is idle and
+  commits the tree with that node count. Any other count leaves the tree
+  uncommitted and is answered with BAD_COMMIT.
+- NOP and reserved headers take one beat each.
 - A GROUP while no tree is committed is answered with NO_TREE and is not
   walked. Otherwise it waits until a lane has a free walk slot.
 - A REG_READ is answered by a REG_READ status frame. It reads the register
@@ -263,6 +265,10 @@ LINK_RESET       Resets the output sequencer. Held for 4 link cycles, starting
 
 Core reset command
 ~~~~~~~~~~~~~~~~~~
+
+A CORE_RESET that arrives while an earlier one is still in its handshake is
+queued, and each command gets its own reset and its own status frame. A
+LINK_RESET that arrives before the previous one has ended is merged with it.
 
 in_ready falls within two link cycles after the CORE_RESET header is taken.
 The command crosses to the core as a request level beside its own entry in

@@ -4,7 +4,7 @@ Betimes-TWE plan
 Betimes-TWE is the octree-walk engine of an N-body coprocessor card. It holds
 a Barnes-Hut tree of up to 2,048 nodes in four SRAM banks and walks it for one
 particle group at a time in each of its walk slots, without a stack, using
-each node's skip pointer. Three lanes each test up to one node per cycle. The
+each node's skip pointer. Two lanes each test up to one node per cycle. The
 chip is built in IHP SG13G2 as one flat level, twe_chip, with its pad ring, in
 a 100-lead QFN, and is timed at 118 MHz.
 
@@ -46,7 +46,22 @@ twe_clock_mux                any      clock multiplexer
 twe_sram_1p, twe_sram_2p     any      wrappers of the SRAM macros
 ============================ ======== =========================================
 
-LANES is a parameter of twe_core (default 3, legal 2 and 3).
+LANES is a parameter of twe_core, legal 2 and 3. It is set to 2 from the
+first synthesis of the whole core (Yosys with ABC at the slow corner, flat,
+before scan and repair):
+
+===== ====== ====== =============== ========================================
+LANES Cells  Flops  Cell area (mm2) Cycle model, tests per lane and cycle
+===== ====== ====== =============== ========================================
+2     35,380 10,426 0.78            0.902 (1.80 per cycle, link 76% busy)
+3     50,630 14,682 1.10            0.808 (link 99.6% busy, list buffer full)
+===== ====== ====== =============== ========================================
+
+Two lanes come nearest the planned 30,000 cells. A lane is 12,200 cells, more
+than the 7,000 first estimated, mostly for its 2,800 flops (boxes 1,152,
+node buffers 744). With three lanes the output link, not the lanes, would
+set the rate, because the workload gives 9.72 entries per frame and about
+0.864 entries per test.
 
 Memories
 --------
@@ -96,34 +111,49 @@ current node, a generation bit, one node buffer of 128 bits, and its place
 in the request pool: at most one demand request (the current node) and one
 prefetch (the current node plus one).
 
-- A walk starts on a free slot with a demand request for node 0.
-- When a request for node n is granted, a prefetch of n+1 enters the pool,
-  if prefetch is enabled and n+1 is below the node count.
+- A walk starts on a free slot with a demand request for node 0, placed in
+  the pool.
+- When a demand request for node n is granted, a prefetch of n+1 enters the
+  pool, if prefetch is enabled and n+1 is below the node count. When the
+  current node came from a prefetch, the prefetch of the next one enters the
+  pool at the decision that makes it current. A slot holds one prefetch.
 - The lane has one request register per bank. A register that is empty, or
   whose request is granted, is loaded in the same edge: first from T3 (the
   next node of a walk, when that is not already buffered or in flight),
   then from the pool, demand before prefetch, rotating among slots. A
-  demand from T3 replaces a prefetch that is waiting in its register; the
-  prefetch goes back to the pool.
+  demand from T3 replaces a prefetch that is waiting in its register, and
+  the prefetch goes back to the pool. On a descent, a prefetch of the next
+  node that still waits in the pool or a register becomes a demand where it
+  sits.
 - Each return carries lane, slot, generation, demand flag and grant stamp.
   A return whose generation differs from its slot's is dropped. The
-  generation flips whenever a walk skips or ends, so a cancelled prefetch is
-  dropped.
+  generation flips whenever the next node is not the prefetched one (a
+  skip elsewhere, or the end of the walk), so a cancelled prefetch is
+  dropped. A step to n+1, from a descent or a skip pointer, keeps the
+  prefetch.
 - Each cycle one node enters T1. A return for a slot that is waiting for
   exactly that node goes first. Otherwise a waiting slot whose node buffer
   holds its current node goes, rotating. A return that does not enter T1 is
-  kept in its slot's node buffer.
+  kept in its slot's node buffer. A prefetch that returns while the buffer
+  holds the current node (only while the writer stalls) is dropped.
 - The box of the returning slot is selected at E3 from the return's slot,
   so T1 starts from registered node and box.
 - T3 decides. The next node is the skip pointer for a leaf or an accepted
   node, and n+1 otherwise. The walk ends when the next node is not greater
-  than n or not below the node count; the slot is then free. When the next
-  node is n+1 and its prefetch is buffered, the slot waits with data ready.
-  When that prefetch is still in flight, the slot waits for it. Otherwise a
-  demand request for the next node goes to the target bank's request
-  register.
+  than n or not below the node count, and the slot is then free. When the
+  next node is n+1 and its prefetch is buffered, the slot waits with data
+  ready. When that prefetch is still in flight, the slot waits for it.
+  Otherwise a demand request for the next node goes to the target bank's
+  request register.
 - While the list writer is not ready, no node enters T1. At most three
-  results leave T3 after ready falls.
+  results leave T3 after the cycle in which ready is seen low.
+- The lane counts its reads in flight, cancelled ones included. It is idle
+  only with no walk, no read in flight and no start arriving.
+
+The opening test squares each 12-bit distance as two 6-bit halves, so that
+T2 holds partial products and T3 adds them. T3 compares the sum with the
+radius shifted down by 2s, with saturation, which equals the exact compare
+of the interface note because the sum is an integer.
 
 Crossbar
 ~~~~~~~~

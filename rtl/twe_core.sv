@@ -2,7 +2,7 @@
 module twe_core
   import twe_pkg::*;
 #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -2,8 +2,8 @@
 
 Betimes-TWE is a stackless octree-walk engine for an N-body coprocessor card.
 The host loads a Barnes-Hut tree of up to 2,048 nodes over a 16-bit input
-link and then streams particle-group boxes. Three walk lanes, each with six
-walks in flight, test up to three nodes per cycle against four interleaved
+link and then streams particle-group boxes. Two walk lanes, each with six
+walks in flight, test up to two nodes per cycle against four interleaved
 SRAM banks and return each group's interaction list over a 32-bit DDR output
 link. The chip is built in IHP SG13G2 with OpenROAD-flow-scripts as one flat
 level, twe_chip, with its pad ring for a 100-lead QFN, at 118 MHz.
