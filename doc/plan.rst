@@ -173,11 +173,18 @@ return names it.
 List output
 ~~~~~~~~~~~
 
-Each list writer keeps one partial frame per walk slot and a queue of
-finished frames. A frame is written into the list buffer as two words in
+Each list writer keeps one partial frame per walk slot and a queue of six
+finished frames. A full frame followed at once by an END is kept as one
+queue entry. The writer's ready is registered and stays high only while at
+most one queue entry is taken, because a lane can still deliver four
+results after ready falls. A frame is written into the list buffer as two words in
 consecutive cycles, and the write pointer that the link side sees advances
 by whole frames only. The list buffer grants its write port to the list
 writers and the status frames of the decoder in rotation.
+
+A frame source holds its frame while frame_valid is high, and the list
+buffer raises frame_ready in the cycle in which it writes word 1. The
+status frames of the decoder are the last source.
 
 The output link reads frames on the link clock, two words a frame, one word
 per out_clk period, and releases a frame once its second word has been sent.

@@ -116,7 +116,7 @@ module twe_bank_xbar
   // Wavefront over the diagonals of the lane x bank matrix. Cells on one
   // diagonal never share a lane or a bank, so each diagonal is decided at
   // once and the depth is four cells. Demands and prefetches are matched
-  // side by side to keep the path short: prefetches only see banks that no
+  // side by side to keep the path short. Prefetches only see banks that no
   // demand wants, and a lane with a demand grant drops its prefetch grant.
   function automatic lane_bank_t wavefront(input lane_bank_t requests, input logic [BANKS-1:0] taken_banks);
     lane_bank_t       grants;

@@ -16,13 +16,13 @@ module twe_group_dispatch #(
 );
 
   // CHOICE
-  // A lane that is taking a start this cycle is left out, so that its free
-  // flag need not yet count that start.
+  // Groups reach the dispatch at least 13 cycles apart, one FIFO entry per
+  // beat, so a lane's free flag has that long to count a start.
   logic [LANES-1:0] eligible;
   logic [LANES-1:0] last;                  // lane of the previous start
   logic [LANES-1:0] chosen;
 
-  assign eligible = lane_enable & lane_free & ~start_valid;
+  assign eligible = lane_enable & lane_free;
   assign group_ready = |eligible;
 
   // first eligible lane above the last one, wrapping round

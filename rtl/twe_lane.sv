@@ -410,8 +410,10 @@ module twe_lane
 
   // T3 DECISION
   logic [2:0] decide_fetch;
-  logic       decide_prefetch_taken;
   logic       decide_generation;
+  logic       upgrade;
+  logic [1:0] held_bank;
+  logic       held_taken;
   logic       data_ready;
   logic       covered;
   logic       cancel;
@@ -422,22 +424,24 @@ module twe_lane
 
   always_comb begin
     decide_fetch = FETCH_NONE;
-    decide_prefetch_taken = 1'b0;
     decide_generation = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
       if (decide_slot == SLOT_BITS'(s)) begin
         decide_fetch = fetch[s];
-        decide_prefetch_taken = prefetch_granted[s];
         decide_generation = generation[s];
       end
     end
   end
 
   assign data_ready = next_hit && (decide_fetch == FETCH_BUFFER || (e4_prefetch && e4_slot == decide_slot));
-  assign covered = next_hit && (decide_fetch == FETCH_BUFFER || decide_fetch == FETCH_FLIGHT
-                                || (decide_fetch == FETCH_HELD && decide_prefetch_taken));
+  // A descent onto a prefetch that waits in its register turns that request into a demand in place,
+  // so a grant in this cycle only selects between the two outcomes at the end.
+  assign covered = next_hit && (decide_fetch == FETCH_BUFFER || decide_fetch == FETCH_FLIGHT);
+  assign upgrade = decide && !walk_end && next_hit && decide_fetch == FETCH_HELD;
+  assign held_bank = 2'(decide_address[1:0] + 2'd1);
+  assign held_taken = taken[held_bank];
   assign cancel = decide && (walk_end || !next_hit);
-  assign t3_request = decide && !walk_end && !covered;
+  assign t3_request = decide && !walk_end && !covered && !upgrade;
   assign t3_bank = next_address[1:0];
   assign t3_generation = decide_generation ^ !next_hit;
   assign renewed_fetch = (prefetch_enable && prefetch_ok) ? FETCH_POOL : FETCH_NONE;
@@ -450,45 +454,64 @@ module twe_lane
   logic                            t3_pool;
   logic [BANKS-1:0]                pool_demand;
   logic [BANKS-1:0]                pool_load;
-  logic [BANKS-1:0][SLOTS-1:0]     pool_pick;
   logic [BANKS-1:0][SLOT_BITS-1:0] pool_slot;
   logic [BANKS-1:0][ROW_BITS-1:0]  pool_row;
   logic [BANKS-1:0]                pool_generation;
   logic [BANKS-1:0]                pool_void;
   logic [BANKS-1:0]                displaced;
   logic [BANKS-1:0]                kill;
+  logic [SLOTS-1:0]                pool_taken_demand;
+  logic [SLOTS-1:0]                pool_taken_prefetch;
+  logic [SLOTS-1:0]                returned_prefetch;   // displaced from its register by a demand
+
+  logic [SLOTS-1:0][1:0]          current_bank;
+  logic [SLOTS-1:0][ROW_BITS-1:0] current_row;
 
   always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      {current_row[s], current_bank[s]} = current[s];
+    end
+  end
+
+  always_comb begin
+    pool_taken_demand = '0;
+    pool_taken_prefetch = '0;
+    returned_prefetch = '0;
     for (int b = 0; b < BANKS; b++) begin
-      logic [SLOTS-1:0] demand_candidate;
-      logic [SLOTS-1:0] prefetch_candidate;
-      logic             empty;
+      logic [SLOTS-1:0]     demand_candidate;
+      logic [SLOTS-1:0]     prefetch_candidate;
+      logic [SLOTS-1:0]     chosen;
+      logic [ROW_BITS-1:0]  row;
+      logic                 generation_bit;
+      logic                 empty;
 
       for (int s = 0; s < SLOTS; s++) begin
-        demand_candidate[s] = demand_pending[s] && current[s][1:0] == 2'(b);
-        prefetch_candidate[s] = fetch[s] == FETCH_POOL && 2'(current[s][1:0] + 2'd1) == 2'(b);
+        demand_candidate[s] = demand_pending[s] && current_bank[s] == 2'(b);
+        prefetch_candidate[s] = fetch[s] == FETCH_POOL && 2'(current_bank[s] + 2'd1) == 2'(b);
       end
 
       empty = !request_valid[b] || taken[b];
-      room[b] = empty || !request_demand[b];
+      room[b] = empty || (!request_demand[b] && !(upgrade && held_bank == 2'(b)));
       t3_wants[b] = t3_request && t3_bank == 2'(b);
       t3_load[b] = t3_wants[b] && room[b];
       pool_demand[b] = |demand_candidate;
       pool_load[b] = !t3_wants[b] && ((pool_demand[b] && room[b]) || (|prefetch_candidate && empty));
-      pool_pick[b] = rotate_pick(pool_demand[b] ? demand_candidate : prefetch_candidate, turn);
-      pool_slot[b] = encode(pool_pick[b]);
+      chosen = rotate_pick(pool_demand[b] ? demand_candidate : prefetch_candidate, turn);
+      pool_slot[b] = encode(chosen);
 
-      pool_row[b] = '0;
-      pool_generation[b] = 1'b0;
+      row = '0;
+      generation_bit = 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
-        pool_row[b] |= pool_pick[b][s] ? current[s][ADDR_BITS-1:2] : '0;
-        pool_generation[b] |= pool_pick[b][s] && generation[s];
+        row |= chosen[s] ? current_row[s] : '0;
+        generation_bit |= chosen[s] && generation[s];
       end
 
       // the prefetch of a node at address 3 mod 4 lies in the next row of bank 0
       if (b == 0 && !pool_demand[b]) begin
-        pool_row[b] = pool_row[b] + ROW_BITS'(1);
+        row = row + ROW_BITS'(1);
       end
+      pool_row[b] = row;
+      pool_generation[b] = generation_bit;
 
       // a prefetch picked in the cycle that its walk moves elsewhere is not loaded
       pool_void[b] = !pool_demand[b] && cancel && pool_slot[b] == decide_slot;
@@ -496,6 +519,12 @@ module twe_lane
       displaced[b] = request_valid[b] && !request_demand[b] && !taken[b]
                      && (t3_load[b] || (pool_load[b] && pool_demand[b]));
       kill[b] = request_valid[b] && !request_demand[b] && cancel && request_slot[b] == decide_slot;
+
+      for (int s = 0; s < SLOTS; s++) begin
+        pool_taken_demand[s] |= pool_load[b] && pool_demand[b] && chosen[s];
+        pool_taken_prefetch[s] |= pool_load[b] && !pool_demand[b] && chosen[s];
+        returned_prefetch[s] |= displaced[b] && request_slot[b] == SLOT_BITS'(s);
+      end
     end
   end
 
@@ -525,6 +554,8 @@ module twe_lane
           request_generation[b] <= pool_generation[b];
         end else if (taken[b] || kill[b]) begin
           request_valid[b] <= 1'b0;
+        end else if (upgrade && held_bank == 2'(b)) begin
+          request_demand[b] <= 1'b1;
         end
       end
     end
@@ -564,6 +595,10 @@ module twe_lane
             phase_next[s] = PHASE_WAIT;
             await_prefetch_next[s] = 1'b1;
             fetch_next[s] = renewed_fetch;
+          end else if (upgrade) begin
+            phase_next[s] = PHASE_WAIT;
+            await_prefetch_next[s] = held_taken;
+            fetch_next[s] = held_taken ? renewed_fetch : FETCH_NONE;
           end else begin
             phase_next[s] = PHASE_WAIT;
             await_prefetch_next[s] = 1'b0;
@@ -591,17 +626,14 @@ module twe_lane
         if (prefetch_granted[s]) begin
           fetch_next[s] = FETCH_FLIGHT;
         end
-        for (int b = 0; b < BANKS; b++) begin
-          if (pool_load[b] && pool_pick[b][s]) begin
-            if (pool_demand[b]) begin
-              demand_pending_next[s] = 1'b0;
-            end else begin
-              fetch_next[s] = FETCH_HELD;
-            end
-          end
-          if (displaced[b] && request_slot[b] == SLOT_BITS'(s)) begin
-            fetch_next[s] = FETCH_POOL;
-          end
+        if (pool_taken_demand[s]) begin
+          demand_pending_next[s] = 1'b0;
+        end
+        if (pool_taken_prefetch[s]) begin
+          fetch_next[s] = FETCH_HELD;
+        end
+        if (returned_prefetch[s]) begin
+          fetch_next[s] = FETCH_POOL;
         end
       end
     end

@@ -61,21 +61,18 @@ module twe_open_test
 
   // the shift of the highest set bit of distance_any[31:12], by a tree of pairs, 0 when all are zero
   always_comb begin
-    logic [19:0]      present;
-    logic [19:0][4:0] position;
+    logic [31:0]      present;
+    logic [31:0][4:0] position;
 
-    for (int i = 0; i < 20; i++) begin
-      present[i] = distance_any[12 + i];
+    for (int i = 0; i < 32; i++) begin
+      present[i] = (i < 20) ? distance_any[12 + i] : 1'b0;
       position[i] = 5'(i + 1);
     end
-    for (int width = 20; width > 1; width = (width + 1) / 2) begin
-      for (int i = 0; i < (width + 1) / 2; i++) begin
-        if (2*i + 1 < width) begin
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < 16; i++) begin
+        if (i < (16 >> level)) begin
           position[i] = present[2*i + 1] ? position[2*i + 1] : position[2*i];
           present[i] = present[2*i + 1] || present[2*i];
-        end else begin
-          position[i] = position[2*i];
-          present[i] = present[2*i];
         end
       end
     end
@@ -127,13 +124,13 @@ module twe_open_test
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
-      logic [31:0] scaled;
+      logic [11:0] scaled;
       logic [5:0]  high_half;
       logic [5:0]  low_half;
       logic [11:0] high_square;
       logic [11:0] low_square;
 
-      scaled = t1_distance[axis] >> t1_shift;
+      scaled = 12'(t1_distance[axis] >> t1_shift);
       high_half = scaled[11:6];
       low_half = scaled[5:0];
       high_square = high_half * high_half;
@@ -143,7 +140,7 @@ module twe_open_test
     end
   end
 
-  // radius bound scaled down by 2^(2s), so T3 compares the sum directly
+  // S * 2^(2s) > r2 exactly when S > floor(r2 / 2^(2s)), so the bound is scaled here and T3 compares the sum directly
   logic [5:0]  exponent;
   logic [10:0] mantissa;
   logic [5:0]  scale;

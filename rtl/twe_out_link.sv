@@ -65,6 +65,9 @@ module twe_out_link (
   end
 
   // WORD BUFFER
+  // staged_word loads straight from the macro outputs, which settle about
+  // 6.6 ns after the link edge at the slow corner, so it must be placed at
+  // the list buffer pins.
   always_ff @(posedge clk_link or negedge rst_n) begin
     if (!rst_n) begin
       ready_sample <= 1'b0;
@@ -106,17 +109,15 @@ module twe_out_link (
       if (stopping && out_clk) begin
         stopping <= 1'b0;
         holding <= 1'b1;
-        hold_count <= 2'd3;
+        hold_count <= 2'd2;
         read_restart <= 1'b1;
       end
       if (holding) begin
         hold_count <= hold_count - 2'd1;
-        if (hold_count == 2'd1) begin
-          link_reset_done <= 1'b1;
-          reset_seen <= 1'b1;
-        end
         if (hold_count == 2'd0) begin
           holding <= 1'b0;
+          link_reset_done <= 1'b1;
+          reset_seen <= 1'b1;
         end
       end
       if (reset_seen && !link_reset_req) begin
