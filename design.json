@@ -77,7 +77,7 @@
  "flow": {
   "config": "flow/config.mk",
   "sdc": [
-   "flow/sdc/twe_chip.sdc"
+   "flow/sdc/func.sdc"
   ]
  },
  "goal": null,

@@ -1,0 +1,21 @@
+# PLACEMENT PICTURE
+read_db $::env(PICTURE_ODB)
+
+proc save_picture {} {
+  gui::clear_highlights -1
+  gui::clear_selections
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  set size [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+  save_image -resolution [expr {$size / $::env(PICTURE_PIXELS)}] $::env(PICTURE_FILE)
+}
+
+gui::show save_picture false
