@@ -136,8 +136,12 @@ prefetch (the current node plus one).
   holds its current node goes, rotating. A return that does not enter T1 is
   kept in its slot's node buffer. A prefetch that returns while the buffer
   holds the current node (only while the writer stalls) is dropped.
-- The box of the returning slot is selected at E3 from the return's slot,
-  so T1 starts from registered node and box.
+- The lane follows its own grants through three registered stages (slot,
+  bank, generation and demand, one-hot). The 4:1 bank select, the slot
+  lookup and the classification of a returning node come from these
+  registers, so none of them waits for the return tag on the long wire
+  from the bank. T1 takes the box straight from the slot's box register,
+  selected by one-hot registers loaded a cycle ahead.
 - T3 decides. The next node is the skip pointer for a leaf or an accepted
   node, and n+1 otherwise. The walk ends when the next node is not greater
   than n or not below the node count, and the slot is then free. When the
@@ -167,8 +171,8 @@ which travels with the read and drives the latency monitors.
 
 Returns need no matching: a lane receives at most one word a cycle, because
 it has at most one grant a cycle and every bank has the same latency. Each
-bank's data register feeds every lane, and each lane selects the bank whose
-return names it.
+bank's data register feeds every lane, and each lane selects the bank that
+it was granted four cycles earlier.
 
 List output
 ~~~~~~~~~~~
@@ -235,3 +239,224 @@ Scan
 Four scan chains of equal length run from scan_in to scan_out. A lockup
 latch is placed wherever a chain passes from the core clock tree to the link
 clock tree. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The die is a 2,950 um square. The core is 2,229.60 x 2,226.42 um with its
+lower left corner at (360.00, 362.88), which is 4,645 sites of 0.48 um and
+589 rows of 3.78 um. Both follow from the synthesized cell area:
+
+- Utilization counts standard cells and macros over the core less the part
+  of the keep-out that lies inside it. The starting figure is 52%.
+- The first two-lane netlist placed 1.028 mm2 of standard cells, scan flops
+  included, and the ten macros take 1.502 mm2. At 52% they need 4.866 mm2
+  outside the keep-out.
+- The keep-out starts at the inside corner of the pad ring, 40 um beyond the
+  core edge, so 309.6 x 309.3 um of it (0.096 mm2) lies in the core.
+- The core is therefore 4.961 mm2, a square of 2,227 um, rounded out to
+  whole sites and rows.
+- Each side of the core keeps 40 um for the core ring (two 10 um lines 5 um
+  apart, 4.5 um from the core) and 320 um for the pad ring (a 180 um pad, a
+  70 um bond pad and the 70 um seal ring offset). The die is then
+  2,229.6 + 2 x 360 = 2,949.6 um, rounded to 2,950.
+
+Since the adders are synthesized as prefix adders, the cells take
+1.065 mm2 and utilization is 52.7%, inside the 2-point band that the
+floorplan check holds. The outline is fixed at RTL freeze.
+
+The keep-out is the 350 um square from (2,280, 2,280) to (2,630, 2,630). It
+carries a hard placement blockage and routing obstructions on Metal1 to
+Metal5, so no signal wire crosses it. The last 350 um of the north and east
+pad rows face it and hold supply pads only.
+
+Pads
+~~~~
+
+The pad list gives each pad its edge, its order along the edge and its lead.
+Pads are 80 um wide and spread evenly along each edge of the 2,310 um pad
+row. On the north and east edges the 1,960 um that do not face the keep-out
+take the signal pads.
+
+====== ========================================== ========== ========= =====
+Edge   Signal pads                                Core pairs I/O pairs Total
+====== ========================================== ========== ========= =====
+West   19: in_data[15:0], in_valid, in_clk,       1          1         23
+       in_ready
+South  12: clk, rst_n, test_mode, scan_en,        3          1         20
+       scan_in[3:0], scan_out[3:0]
+East   20: out_clk, out_valid, out_ready,         0          2         24
+       out_data[16:0]
+North  15: out_data[31:17]                        2          3         25
+Total  66                                         6          7         92
+====== ========================================== ========== ========= =====
+
+- The west pitch is 100.4 um. in_clk sits in the middle of the edge, with
+  in_ready, the only output there, beside it and the I/O pair next.
+- The south pitch is 115.5 um, with clk near the middle, below the crossbar
+  column.
+- The east and north edges carry the 34 output link pads at 89.1 and
+  85.2 um, with the I/O pairs spread among them to share the switching
+  current. The pairs that face the keep-out are the east I/O pair and the
+  north core pair.
+
+Macros
+~~~~~~
+
+Macros are found by their master and wrapper names and placed by script,
+with the lower left corner on the site grid in x and the Metal5 track grid in
+y.
+
+- Each bank is a pair of macros that face each other across a 100 um
+  register channel: the low half (bits 63:0) below with its pins up, the high
+  half above with its pins down. The east pairs are mirrored so that every
+  channel opens onto the crossbar column.
+- Banks 1 and 3 sit on the bottom edge of the core (y 362.88 to 845.70) and
+  banks 0 and 2 above them (885.78 to 1,368.60), one 40 um halo apart. The
+  west pairs span x 360.42 to 1,144.90 and the east pairs 1,804.74 to
+  2,589.22, which leaves a crossbar column 659.8 um wide between the macros
+  and 579.8 um between their halos.
+- The list buffer pair sits against the top edge in the middle of the core
+  (x 1,132.40 to 1,817.89), the low half at y 2,049.60 and the high half at
+  2,369.22, with a 99.85 um channel between them.
+- Halos are hard placement blockages of 10 um on the pin side and 40 um on
+  the others. A channel therefore keeps 80 um, 21 rows, for the bank request
+  and data registers, tie cells, repeaters and hold buffers.
+- The lanes, the crossbar and the rest of the logic fill the crossbar column
+  and the band of about 600 um between the bank halos (y 1,408.6) and the
+  list buffer halos (y 2,009.6).
+
+Registers at pads and macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two groups of registers are placed by script before global placement and
+fixed while the rest is placed around them:
+
+- The link clock mux and the capture branch buffer go on the row at the
+  middle of the in_clk pad, against the west edge of the core. The 17 input
+  capture registers and the in_ready register take the two rows below and the
+  three rows above, four to a row, in the order of their pads.
+- Each of the 64 word registers of the output link sits on the first free
+  row beyond its macro's pin-side halo, under its own read data pin.
+
+From the resize step on, both groups are freed and held in placement
+regions: an 80 um square at the in_clk pad, and two rows along each pin edge
+of the list buffer. Regions are not declared for global placement itself,
+because it counts every macro and blockage of the core against a region's
+area and diverges (GPL-0304).
+
+Power grid
+----------
+
+Six VDD and VSS pairs feed the core, one on the west edge, three on the
+south and two on the north. The seven IOVDD and IOVSS pairs feed the pad
+ring only.
+
+============ ========================================== ==================
+Layer        Shapes                                     Pitch
+============ ========================================== ==================
+TopMetal1/2  core ring, 10 um lines 5 um apart, 4.5 um  around the core
+             from the core, joined to the supply pads
+TopMetal2    5.0 um straps                              pair every 75.6 um
+TopMetal1    4.0 um straps                              pair every 75.6 um
+Metal5       1.0 um straps over the logic, each midway  pair every 52.92 um
+             between two rails
+Metal5       4.0 um straps over each SRAM               every 20.16 um
+Metal1       0.44 um rails                              every row
+============ ========================================== ==================
+
+- The Metal5 straps take 2 um of every 52.92 um over the logic, about 4% of
+  the layer, so that Metal5 stays a signal layer there. A strap on a rail,
+  or one 2 um wide, leaves rows whose via stack to TopMetal1 cannot be built
+  (PDN-0179).
+- Over an SRAM the Metal5 straps cross its Metal4 supply pins (VDD!,
+  VDDARRAY! and VSS!) and join TopMetal1. Metal5 carries no signal there,
+  since the macros block Metal1 to Metal4.
+- TopMetal2 lines wider than 5 um must keep 5 um to a parallel line longer
+  than 50 um (TM2.bR). The ring lines are 5 um apart, and the straps are
+  5.0 um wide, so no strap counts as wide.
+- Static IR drop must stay within 3% on each rail, fed at the pads, and
+  every shape within the DC current limits of the technology LEF. Neither
+  has been computed yet: both need the routed design and its power, and are
+  checked at sign-off. The placement check only proves that every supply pin
+  reaches the grid and that the grid is connected.
+
+Clock tree
+----------
+
+The tree is built by the flow's clock tree step after placement. Clocks are
+ideal until then, so the placement figures hold no skew or insertion delay.
+
+=========== =================== ========= =====================================
+Clock       Root                Sinks     Plan
+=========== =================== ========= =====================================
+clk_core    clk pad, south,     10,360    trunk up the crossbar column,
+            x about 1,420 um    registers branches into the bank channels and
+                                and 10    the lanes
+                                macros
+clk_link    in_clk pad, west,   492       trunk from the mux at the pad to the
+            through the link    registers input FIFO, the list buffer read
+            clock mux           and 2     side and the output link
+                                macros
+capture     branch buffer after 18        short branch inside the capture
+            the mux             registers region, not balanced with the
+                                          link tree
+clk_out     out_clk register,             no tree: a register output, timed
+            divided by two                as a generated clock
+=========== =================== ========= =====================================
+
+clk_core
+~~~~~~~~
+
+The clk pad sits below the crossbar column, so the trunk runs straight up
+the column, between the bank pairs, to the lanes. Branches turn east and
+west into the four bank channels and north into the lanes. 6,600 of the
+registers sit behind the 144 walk-slot clock gates of the lanes, and each
+gate drives a subtree of its own below the trunk. The Liberty fanout limit of
+8 holds on clock nets too, so leaves take at most 8 sinks
+(CTS_CLUSTER_SIZE = 8), and the trunk has a buffer every 100 um
+(CTS_BUF_DISTANCE).
+
+The bank data register takes the SRAM output at the macro pins with about
+1.1 ns to spare. Skew between a macro's clock pin and its data register eats
+into that margin, so both hang on the same branch of their channel.
+
+clk_link and the capture branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link clock mux sits at the in_clk pad, so the link tree starts at the
+pad. Its sinks lie at the west edge (framing, the write side of the input
+FIFO) and in the north (the read side of the list buffer and the output
+link), and its trunk runs between them.
+
+The capture registers and the in_ready register sit on the capture branch,
+a kit buffer after the mux that stays in the netlist. The branch must stay
+short: through the full link tree, in_ready into 8 pF misses its 4 ns board
+budget by about 1 ns at the slow corner. The tree step builds the branch
+below the kept buffer inside the capture region, with leaves of at most 8,
+and does not balance it against the link tree. The branch then runs early
+by about the link tree's insertion delay. The paths from the capture
+registers into the framing logic lose that much hold slack, and the path
+from the link logic into in_ready loses it from setup, which has about 5 ns
+to spare at placement.
+
+Even on the branch, in_ready is tight. The 30 mA pad takes about 4.8 ns into
+8 pF at the slow corner, which leaves under 1 ns of the 5.75 ns budget for
+the in_clk pad, the mux, the branch buffer and the register. The in_ready
+pad therefore sits next to the in_clk pad, and the register beside both.
+
+clk_out
+~~~~~~~
+
+out_clk is a register output that toggles on every link clock edge, and the
+SDC declares clk_out on its pin, divided by two from clk_link. There is no
+tree below it. Every out_data and out_valid edge must reach its pad within
+1.2 ns of the out_clk edge, and those pads spread over 2 mm of the east and
+north edges. The plan is to place the 34 pin registers at their pads, give
+them equal latency from one branch of the link tree, and buffer their wires
+to the pads alike. These paths are judged only with the tree in place,
+because before it clk_out has no latency and they read about 11 ns short.
+
+In scan shift, the clk pad clocks both domains, the link domain through the
+test clock mux. The tree built for functional mode serves, and the lockup
+latch covers the change of tree in the chain.

@@ -2,7 +2,7 @@ include = "signoff/twe_chip.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/1_synth.v"
+synth = "build/flow/results/1_2_yosys.v"
 odb = "build/flow/results/6_final.odb"
 gds = "build/flow/results/6_final.gds"
 
@@ -34,3 +34,24 @@ sdc = ["flow/sdc/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/shift.sdc"]
+
+# PORT TIMING
+[[timing.offset]]
+name = ["u_core/u_in_link/capture_*", "u_core/u_in_link/in_ready*"]
+reason = "the input capture and in_ready registers run on a short branch of the link clock at the in_clk pad, apart from the link clock tree, so that in_ready meets its 4 ns board budget into 8 pF"
+
+[[timing.macro_pin]]
+name = ["u_pad_in_ready/pad", "u_pad_out_clk/pad", "u_pad_out_valid/pad", "g_out_data*.u_pad/pad", "g_scan*.u_pad_out/pad"]
+reason = "the board's 8 pF lies above the output pads' Liberty capacitance limit of 2.6 pF, while their delay tables reach 30 pF"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the four chains are inserted after synthesis, with one lockup latch where a chain passes from the core to the link clock tree"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "the scan lockup latch between the core and link clock trees"
