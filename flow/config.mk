@@ -33,6 +33,10 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/twe_pkg.sv \
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
+# The generic ABC pass inside Yosys's synth maps each module for area before the library mapping and turns the
+# Kogge-Stone adders of non-critical modules into ripple carries (about 30 gates in the opening test's subtract),
+# which the library mapping cannot undo. It is skipped, so the prefix adders reach the library mapping intact.
+export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 8474
 export DONT_USE_CELLS = sg13g2_IOPad*
 
@@ -65,6 +69,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan.tcl
 
 # PLACEMENT
 export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/regions.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/region_groups.tcl
+# The capture branch region is an 80 um square at the in_clk pad, about a fifth filled by its 20 cells.
+export CAPTURE_REGION_SIZE = 80
 export PLACE_DENSITY = 0.60
 # Timing-driven placement aborts on this design inside its rebuffering (an OpenSTA assertion in findRequireds),
 # so global placement is driven by wire length and timing repair follows after it.

@@ -20,13 +20,17 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # STALE RESULTS
 # The flow's own make tracks the RTL but not these files. A change to the settings or constraints reruns the flow
-# from synthesis, a change to a hook script or the pad list from the floorplan.
+# from synthesis, a change to a hook script or the pad list from the floorplan. The report, check and picture
+# scripts read the results and change none.
+READ_ONLY_SCRIPTS = flow/scripts/check_place.tcl flow/scripts/report_place.tcl flow/scripts/picture.tcl
+HOOK_SCRIPTS = $(filter-out $(READ_ONLY_SCRIPTS),$(wildcard flow/scripts/*.tcl))
+
 $(FLOW_WORK)/settings.stamp: flow/config.mk $(wildcard flow/sdc/*.sdc)
 	rm -rf $(FLOW_RESULTS)
 	mkdir -p $(FLOW_WORK)
 	touch $@
 
-$(FLOW_WORK)/scripts.stamp: flow/pads.csv $(wildcard flow/scripts/*.tcl) | $(FLOW_WORK)/settings.stamp
+$(FLOW_WORK)/scripts.stamp: flow/pads.csv $(HOOK_SCRIPTS) | $(FLOW_WORK)/settings.stamp
 	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	touch $@
 
@@ -41,10 +45,15 @@ place: floorplan
 	$(ORFS) 3_3_place_gp
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place
 
+# Two sessions on the placed database, neither saved: the first buffers wide nets only, the second also repairs
+# setup as the clock tree step will.
 place-report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_9_report_place
-	PICTURE_ODB=$(PLACED_ODB) PICTURE_FILE=$(FLOW_REPORTS)/3_place.png PICTURE_PIXELS=800 \
+	PLACE_REPORT_REPAIR=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
+	  RUN_LOG_NAME_STEM=3_9_report_place_repaired
+	PICTURE_ODB=$(PLACED_ODB) PICTURE_FILE=$(FLOW_REPORTS)/3_place.ppm PICTURE_PIXELS=700 \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/scripts/picture.tcl
+	python3 flow/scripts/picture_png.py $(FLOW_REPORTS)/3_place.ppm $(FLOW_REPORTS)/3_place.png
 
 cts: place
 	$(ORFS) cts

@@ -18,6 +18,7 @@ UTILIZATION_MARGIN = 2.0   # points either side
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PAD_RING_INSIDE = 70 + 70 + 180   # bond pad, seal ring offset and pad cell height, um
 SIDE_LIMIT = 25
+ROW_HEIGHT = 3.78
 BANK_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 BUFFER_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -239,6 +240,7 @@ def check(design, settings, pad_rows, report):
     channel = float(settings["BANK_CHANNEL"])
     pin_halo = float(settings["PIN_SIDE_HALO"])
     middle = (core[1] + core[3]) / 2
+    channels = {}
     for key, pair in sorted(pairs.items()):
         if not report.check(len(pair) == 2, f"{key} has {len(pair)} macros"):
             continue
@@ -249,12 +251,33 @@ def check(design, settings, pad_rows, report):
         channel_box = [max(lower["box"][0], upper["box"][0]), lower["box"][3],
                        min(lower["box"][2], upper["box"][2]), upper["box"][1]]
         halo = [channel_box[0], channel_box[1] + pin_halo + 0.01, channel_box[2], channel_box[3] - pin_halo - 0.01]
+        channels[key] = halo
         blocked = [b for b in design["blockages"] if overlap(b, halo)]
         report.check(not blocked, f"{key}: pin-side halo is over {pin_halo} um")
         south = key.startswith("bank")
         report.check((upper["box"][3] <= middle + 1) if south else (lower["box"][1] >= middle),
                      f"{key} is not in the {'south' if south else 'north'} half")
         report.check(not overlap(lower["box"], keep_out) and not overlap(upper["box"], keep_out), f"{key} in the keep-out")
+
+    # Registers at pads and macros
+    # The capture branch lies in a square at the in_clk pad (a row of rounding allowed), the word registers in the
+    # list buffer channel.
+    size = float(settings.get("CAPTURE_REGION_SIZE", "0"))
+    clock_pad = next((i for i, pin in loads.get(design["ports"].get("in_clk"), [])
+                      if i["master"].startswith("sg13g2_IOPad")), None)
+    branch = r"u_core/u_(in_link/(capture_|in_ready)|clock_reset/(link_mux|capture_buffer)/)"
+    capture = [inst for inst in instances if re.match(branch, inst["name"])]
+    words = [inst for inst in instances if inst["name"].startswith("u_core/u_out_link/staged_word")]
+    if report.check(clock_pad is not None and size > 0, "no in_clk pad or CAPTURE_REGION_SIZE"):
+        centre = (clock_pad["box"][1] + clock_pad["box"][3]) / 2
+        square = [core[0], centre - size / 2 - ROW_HEIGHT, core[0] + size, centre + size / 2 + ROW_HEIGHT]
+        away = [inst["name"] for inst in capture if not covers(square, inst["box"])]
+        report.check(len(capture) == 20 and not away,
+                     f"capture branch: {len(capture)} cells, {len(away)} outside {square}, e.g. {away[:2]}")
+    if report.check("list buffer" in channels, "no list buffer channel"):
+        away = [inst["name"] for inst in words if not covers(channels["list buffer"], inst["box"])]
+        report.check(len(words) == 64 and not away,
+                     f"word registers: {len(words)} cells, {len(away)} outside the list buffer channel, e.g. {away[:2]}")
 
     # Routing layers
     layers = [settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")]

@@ -1,0 +1,119 @@
+# REGISTERS AT PADS AND MACROS
+# The input capture registers and in_ready run on the capture branch, whose budget holds only with them, the link
+# clock mux and the branch buffer at the in_clk pad. The output link's word registers load straight from the list
+# buffer macros and must sit at their pins. These cells are placed here, on legal sites, and fixed while the rest
+# is placed around them. Global placement diverges when a region is declared (GPL-0304: it counts every macro
+# and blockage of the core against the region's area), so the regions are declared after it, in region_groups.tcl.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site [ord::microns_to_dbu 0.48]
+set row_height [ord::microns_to_dbu 3.78]
+
+proc members {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc pad_of_port {port} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 41 "No pad on port $port."
+}
+
+# Sets a cell on the row that starts at y, at the site at or right of x, in the row's orientation.
+proc fix_cell {inst x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [ord::microns_to_dbu 0.48]
+  set x [expr {[$core xMin] + ($x - [$core xMin] + $site - 1) / $site * $site}]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      return [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+  }
+  utl::error FLW 43 "No row starts at [ord::dbu_to_microns $y]."
+}
+
+# CAPTURE BRANCH
+# The branch buffer and the mux go on the row at the middle of the in_clk pad, the registers on the rows above
+# and below it, four to a row from the core edge, in the order of their pads along the edge.
+set pad_box [[pad_of_port in_clk] getBBox]
+set middle [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+set middle_row [expr {[$core yMin] + ($middle - [$core yMin]) / $row_height * $row_height}]
+set x [fix_cell [lindex [members u_core/u_clock_reset/link_mux/*] 0] [$core xMin] $middle_row]
+fix_cell [lindex [members u_core/u_clock_reset/capture_buffer/*] 0] $x $middle_row
+
+set registers {}
+foreach inst [members {u_core/u_in_link/capture_* u_core/u_in_link/in_ready*}] {
+  set pad_y $middle
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {D Q}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[string match sg13g2_IOPad* [[[$other getInst] getMaster] getName]]} {
+        set other_box [[$other getInst] getBBox]
+        set pad_y [expr {([$other_box yMin] + [$other_box yMax]) / 2}]
+      }
+    }
+  }
+  lappend registers [list $pad_y $inst]
+}
+if {[llength $registers] != 18} {
+  utl::error FLW 44 "Found [llength $registers] capture and in_ready registers, expected 18."
+}
+set registers [lsort -integer -index 0 $registers]
+set per_row 4
+set rows_below [expr {([llength $registers] / $per_row + 1) / 2}]
+for {set index 0} {$index < [llength $registers]} {incr index} {
+  set row [expr {$index / $per_row - $rows_below}]
+  if {$row >= 0} {
+    incr row
+  }
+  set inst [lindex $registers $index 1]
+  if {$index % $per_row == 0} {
+    set x [$core xMin]
+  }
+  set x [fix_cell $inst $x [expr {$middle_row + $row * $row_height}]]
+}
+
+# WORD REGISTERS
+# Each register sits on the first free row beyond its macro's pin-side halo, under its own B_DOUT pin and within
+# the macro's width. The low macro holds bits 31:0.
+set halo [ord::microns_to_dbu $::env(PIN_SIDE_HALO)]
+set words [members u_core/u_out_link/staged_word*]
+if {[llength $words] != 64} {
+  utl::error FLW 45 "Found [llength $words] word registers, expected 64."
+}
+foreach inst $words {
+  regexp {staged_word\\?\[(\d+)\\?\]} [$inst getName] -> bit
+  set half [expr {$bit < 32 ? "low_half" : "high_half"}]
+  set macro [lindex [members u_core/u_list_buffer/$half/macro] 0]
+  set macro_box [$macro getBBox]
+  set pin_box [[$macro findITerm "B_DOUT\[[expr {$bit % 32}]\]"] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {$half eq "low_half"} {
+    set rows [expr {([$macro_box yMax] + $halo - [$core yMin] + $row_height - 1) / $row_height}]
+  } else {
+    set rows [expr {([$macro_box yMin] - $halo - [$core yMin]) / $row_height - 1}]
+  }
+  set width [[$inst getMaster] getWidth]
+  set x [expr {min(max($pin_x - $width / 2, [$macro_box xMin]), [$macro_box xMax] - $width - $site)}]
+  fix_cell $inst $x [expr {[$core yMin] + $rows * $row_height}]
+}
+puts "Fixed [llength $registers] capture registers and [llength $words] word registers"

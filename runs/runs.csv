@@ -1,0 +1,7 @@
+run,stage,wns_ns,tns_ns,hold_wns_ns,wns_repaired_ns,tns_repaired_ns,overflow,congestion,drc,cells,cell_area_mm2,decided
+synthesis-lanes-3,synthesis (flat Yosys count),,,,,,,,not run,50630,1.105,LANES = 2 (two lanes: 35380 cells 0.778 mm2)
+place-two-lanes,global placement,-9.233,-16654.658,-0.703,-1.732,-5314.294,0.0998,1.1545,not run,49263,1.028,first placement with a ripple carry in T1
+place-density-045,global placement,-10.472,-23843.416,-0.699,,,0.0992,1.1068,not run,49263,1.028,PLACE_DENSITY stays 0.60
+place-noabc,global placement,-7.872,-18280.324,-0.701,-0.252,-86.359,0.0995,1.1200,not run,54136,1.065,SYNTH_ARGS = -noabc
+place-registers,global placement,-7.933,-21507.234,-0.700,-0.459,-279.620,0.0985,1.1217,not run,54136,1.065,capture and word registers fixed at their pad and macros
+place-in-ready-pad,global placement,-9.018,-18087.123,-0.700,-0.347,-59.545,0.1000,1.1093,not run,54136,1.065,in_ready pad beside in_clk
