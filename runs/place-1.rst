@@ -167,3 +167,30 @@ Not checked
   placement violations.
 - The three-lane synthesis figure (68,051 cells) is taken from the earlier
   notes, whose log was not kept.
+
+Lane rework
+-----------
+
+Run place-lane-grant-record takes the lane RTL that selects returning nodes
+and boxes from its own grant record, with explicit prefix adders in T1 and
+the next address precomputed in T2. Bank returns no longer end at the box
+select, and the repaired worst slack reaches -0.409 ns, within the 0.42 ns
+(5% of the period) that the trial netlist allows before the clock tree:
+
+=============== ============== ==============
+Path            place-in-ready place-lane-grant
+                -pad, repaired -record, repaired
+=============== ============== ==============
+T1 worst lane   -0.042         -0.192
+T2 worst lane   -0.128         -0.393
+T3 worst lane   -0.166         -0.096
+bank request    +1.205         +0.830
+bank return     -0.268         +3.604
+whole design    -0.347         -0.409
+TNS             -59.5          -95.0
+=============== ============== ==============
+
+The worst endpoints left are scan-enable pins, whose 4 ns input delay in the
+flow's constraints stands until the shift mode is timed on its own clock.
+Hold at the fast corner (-0.70 ns with ideal clocks) and routing were not
+judged at this stage.

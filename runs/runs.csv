@@ -5,3 +5,4 @@ place-density-045,global placement,-10.472,-23843.416,-0.699,,,0.0992,1.1068,not
 place-noabc,global placement,-7.872,-18280.324,-0.701,-0.252,-86.359,0.0995,1.1200,not run,54136,1.065,SYNTH_ARGS = -noabc
 place-registers,global placement,-7.933,-21507.234,-0.700,-0.459,-279.620,0.0985,1.1217,not run,54136,1.065,capture and word registers fixed at their pad and macros
 place-in-ready-pad,global placement,-9.018,-18087.123,-0.700,-0.347,-59.545,0.1000,1.1093,not run,54136,1.065,in_ready pad beside in_clk
+place-lane-grant-record,global placement,-6.330,-21259.461,-0.701,-0.409,-95.031,0.0993,1.1378,not run,55284,1.077,lane follows its own grants; explicit prefix adders (commit 9a2bd60)
