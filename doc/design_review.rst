@@ -63,7 +63,8 @@ First review
      - serious
      - Reset commands cross as levels and are applied synchronously. The
        link reset starts at a word boundary with out_clk low.
-     - ``test=link_phase``; crossings check at sign-off.
+     - ``test=link_phase`` (listed as failing, see signoff/pending);
+       crossings check at sign-off, not run yet.
    * - 6
      - Normalize and square in one stage need 6.5 to 8 ns against about
        7.1 ns at the slow corner.
@@ -156,4 +157,5 @@ Second review
      - Two out_data pads move from east to north, one south I/O pair moves
        east, and another south I/O pair changes place with a north core
        pair. The I/O pairs are spread among the outputs.
-     - Pad list and bonding diagram.
+     - Pad list (flow/pads.csv) and the pad-side check of
+       scripts/check_floorplan.py. Ground bounce itself is not simulated.
