@@ -63,8 +63,7 @@ First review
      - serious
      - Reset commands cross as levels and are applied synchronously. The
        link reset starts at a word boundary with out_clk low.
-     - ``test=link_phase`` (listed as failing, see signoff/pending);
-       crossings check at sign-off, not run yet.
+     - ``test=link_phase``; crossings check at sign-off, not run yet.
    * - 6
      - Normalize and square in one stage need 6.5 to 8 ns against about
        7.1 ns at the slow corner.

@@ -44,16 +44,13 @@ Closed:
 - bit-exact reference model, cycle model (0.902 tests per lane and cycle
   with two lanes) and the generated test cases;
 - RTL of every unit at full size, LANES = 2 from the first synthesis;
-- top-level testbench with nine runs, of which six pass;
+- top-level testbench with nine runs, all passing against the model;
 - pad ring, constraints for the func and shift modes, floorplan, power grid,
   scan chains and the flow through global placement, within 0.42 ns of the
   period after placement repair.
 
-Open (signoff/pending lists the bench items with their cause):
-- the reset runs resets_core, resets_link and link_phase of the bench stop
-  on a link-reset rule that is not yet settled between bench and RTL;
-- mutants and coverage are not in the landing checks yet, since the bench
-  does not pass in full;
+Open:
+- coverage is not in the landing checks yet;
 - the four-state reset simulation (Icarus) is not written yet;
 - clock trees, routing, fill, seal ring, GDS and the full sign-off run have
   not been run; hold, IR drop, current density, TopMetal2 spacing, output
@@ -65,7 +62,7 @@ Open (signoff/pending lists the bench items with their cause):
 
 The test command is `make ci`. It runs the reference model's self-test, the
 sign-off checks of function (`signoff run signoff/twe_chip.toml --only
-lock,design,bench`), the flow through global placement with its placement
+lock,design,bench,mutants`), the flow through global placement with its placement
 checks, the early sign-off on the placed database and the floorplan check
 (scripts/check_floorplan.py), and closes with a line of passed and failed
 steps.
