@@ -49,7 +49,9 @@ Closed:
   scan chains and the flow through global placement, within 0.42 ns of the
   period after placement repair.
 
-Open:
+Open (signoff/pending lists what the landing checks still fail):
+- mutants: the first run catches 24 of 30 against a bar of 26 (control
+  logic passes); the six survivors need better tests;
 - coverage is not in the landing checks yet;
 - the four-state reset simulation (Icarus) is not written yet;
 - clock trees, routing, fill, seal ring, GDS and the full sign-off run have
