@@ -64,7 +64,9 @@
    "+test=edges",
    "+test=backpressure",
    "+test=registers",
-   "+test=link_phase"
+   "+test=link_phase",
+   "+test=resets_core +phase_ps=6100 +rounds=6",
+   "+test=link_phase +phase_ps=8333 +rounds=6"
   ]
  },
  "spec": "doc/plan.rst",

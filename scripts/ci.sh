@@ -33,6 +33,7 @@ verdict() {
 
 step model python3 model/twe_ref.py
 step function verdict function signoff run signoff/twe_chip.toml --only lock,design,bench,mutants
+step xcheck bash scripts/xcheck.sh
 step place make place
 step early verdict early signoff run signoff/twe_chip.toml --early build/flow/results/3_3_place_gp.odb
 step floorplan python3 scripts/check_floorplan.py

@@ -1,5 +1,4 @@
 #!/bin/bash
-# Four-state simulation of twe_chip in Icarus: no control output or out_data is unknown after reset.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)

@@ -69,8 +69,14 @@ module twe_tb;
 
   // CLOCKS AND RESET
   logic clk = 1'b0;
-  logic in_clk = 1'b0;
+  logic link_clk = 1'b0;
+  logic in_clk;
   logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  real  out_half = 10.0;
+
+  // In test mode the chip clocks its link domain from clk, so the bench's link side follows clk too.
+  assign in_clk = test_mode ? clk : link_clk;
   longint core_cycles = 0;
 
   always @(posedge clk) core_cycles = core_cycles + 1;
@@ -88,7 +94,7 @@ module twe_tb;
   twe_chip dut (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_en   (1'b0),
     .scan_in   (4'b0000),
     .scan_out  (scan_out),
@@ -146,6 +152,7 @@ module twe_tb;
     .out_ready       (out_ready),
     .ready_want      (ready_want),
     .stop_allowed    (stop_allowed),
+    .half            (out_half),
     .frames          (rx_frames),
     .frame           (rx_frame),
     .words           (rx_words),
@@ -1119,6 +1126,7 @@ module twe_tb;
 
   host_board board = new;
 
+  // REGISTER READS
   task automatic read_reg(input logic [7:0] address, output logic [31:0] data);
     int id;
     realtime start;
@@ -1190,13 +1198,16 @@ module twe_tb;
     gap_percent = held_gap;
   endtask
 
-  // CHIP RESET
-  task automatic chip_reset(input real length_ns);
+  // RST_N PULSES
+  task automatic chip_reset(input real length_ns, input bit test = 1'b0);
     rst_n = 1'b0;
     hold_host = 1;
     board.flush_beats();
     board.forget_all();
-    #(length_ns);
+    #(length_ns / 2.0);
+    test_mode = test;
+    out_half = test ? period_ns : 10.0;
+    #(length_ns / 2.0);
     rst_n = 1'b1;
     hold_host = 0;
     refresh_front();
@@ -1235,6 +1246,7 @@ module twe_tb;
       fail($sformatf("ID reads %08h", value));
     else
       lanes = int'(value[15:8]);
+    $display("ID %08h: %0d lanes", value, lanes);
     ctrl_value = 4'(8 | ((1 << lanes) - 1));
   endtask
 
@@ -1680,6 +1692,8 @@ module twe_tb;
   // REGISTERS
   task automatic run_registers();
     logic [31:0] value;
+    int latency;
+    int loop;
     logic [31:0] pattern;
     logic [31:0] busy;
     longint started;
@@ -1743,10 +1757,17 @@ module twe_tb;
       enable = mask < (1 << lanes) ? mask : (1 << lanes) - 1;
       board.send_reg_write(REG_CTRL, 32'(prefetch << 3 | enable));
       board.check_reg(REG_CTRL, 32'(prefetch << 3 | enable));
+      // each lane alone must feed the monitors
+      if (enable == 1 || enable == 2 || enable == 4)
+        board.send_reg_write(REG_CLEAR, 32'h2);
       board.send_case_groups(0, case_group_count < 12 ? case_group_count : 12);
       for (int i = 0; i < 2; i++)
         board.send_group(BOX_ALL, board.next_tag());
       wait_quiet();
+      if (enable == 1 || enable == 2 || enable == 4) begin
+        check_bank_latency(latency);
+        check_loop(loop);
+      end
       end
     board.send_reg_write(REG_CTRL, 32'h0);
     board.check_reg(REG_CTRL, 32'h0);
@@ -1779,6 +1800,18 @@ module twe_tb;
     board.check_reg(REG_TESTS, 32'h0);
     board.check_reg(REG_LOOP, MONITOR_RESET);
     wait_quiet();
+
+    // with test_mode high the link domain runs from clk, and the chip still works
+    chip_reset(200.0, 1'b1);
+    board.check_reg(REG_ID, {16'h7E05, 8'(lanes), 8'h01}, 32'hFFFF_FFFF, MARK_FIRST);
+    board.check_reset_values();
+    board.send_random_tree(24, 16'hA000, 12);
+    for (int i = 0; i < 8; i++)
+      board.send_group(board.random_box(), board.next_tag());
+    board.send_group(BOX_ALL, board.next_tag());
+    check_counters();
+    chip_reset(200.0);
+    read_id();
   endtask
 
   // LINK RESET IN EACH PHASE
@@ -1833,9 +1866,9 @@ module twe_tb;
       begin
         #(real'(phase_ps % 10000) / 1000.0);
         forever begin
-          in_clk = 1'b1;
+          link_clk = 1'b1;
           #5.0;
-          in_clk = 1'b0;
+          link_clk = 1'b0;
           #5.0;
         end
       end

@@ -7,6 +7,7 @@ module twe_tb_receiver (
   output logic         out_ready,          // at the pin
   input  logic         ready_want,         // changed by the bench at rising edges of in_clk
   input  logic         stop_allowed,       // a link reset command is under way
+  input  real          half,               // half period of out_clk in ns
   output int           frames,
   output logic [127:0] frame,
   output int           words,
@@ -16,7 +17,6 @@ module twe_tb_receiver (
   output int           starts_low_most,    // most word starts after out_ready was sampled low
   output int           errors);
 
-  localparam realtime HALF = 10.0;
   localparam realtime SLACK = 0.002;
 
   logic sample_clk;
@@ -98,8 +98,8 @@ module twe_tb_receiver (
     last_out_edge = now;
     if (out_clk) begin
       length = now - last_fall;
-      if (!in_reset && (length < HALF - SLACK || length > HALF + SLACK)) begin
-        if (length < 4 * HALF - SLACK || length > 6 * HALF + SLACK)
+      if (!in_reset && (length < half - SLACK || length > half + SLACK)) begin
+        if (length < 4 * half - SLACK || length > 6 * half + SLACK)
           fail($sformatf("out_clk low for %0.3f ns", length));
         else if (!stop_allowed)
           fail($sformatf("out_clk stopped for %0.3f ns with no link reset", length));
@@ -113,7 +113,7 @@ module twe_tb_receiver (
       last_rise = now;
     end else begin
       length = now - last_rise;
-      if (!in_reset && (length < HALF - SLACK || length > HALF + SLACK))
+      if (!in_reset && (length < half - SLACK || length > half + SLACK))
         fail($sformatf("out_clk high for %0.3f ns", length));
       last_fall = now;
     end
@@ -131,7 +131,7 @@ module twe_tb_receiver (
   end
 
   task automatic watch_stop(input realtime fall);
-    #(HALF + 0.5);
+    #(half + 0.5);
     if (!out_clk && last_fall == fall && rst_n && !reset_in_phase)
       stops_begun = stops_begun + 1;
   endtask
