@@ -44,16 +44,15 @@ Closed:
 - bit-exact reference model, cycle model (0.902 tests per lane and cycle
   with two lanes) and the generated test cases;
 - RTL of every unit at full size, LANES = 2 from the first synthesis;
-- top-level testbench with nine runs, all passing against the model;
+- top-level testbench with eleven runs, all passing against the model, and
+  a four-state reset check in Icarus;
 - pad ring, constraints for the func and shift modes, floorplan, power grid,
   scan chains and the flow through global placement, within 0.42 ns of the
   period after placement repair.
 
-Open (signoff/pending lists what the landing checks still fail):
-- mutants: the first run catches 24 of 30 against a bar of 26 (control
-  logic passes); the six survivors need better tests;
-- coverage is not in the landing checks yet;
-- the four-state reset simulation (Icarus) is not written yet;
+Open:
+- mutants reach their bars (26 of 30, control 18 of 20) with four and two
+  survivors left; coverage is not in the landing checks yet;
 - clock trees, routing, fill, seal ring, GDS and the full sign-off run have
   not been run; hold, IR drop, current density, TopMetal2 spacing, output
   skew and the in_ready budget (the 30 mA pad alone takes 4.79 ns into
@@ -64,7 +63,8 @@ Open (signoff/pending lists what the landing checks still fail):
 
 The test command is `make ci`. It runs the reference model's self-test, the
 sign-off checks of function (`signoff run signoff/twe_chip.toml --only
-lock,design,bench,mutants`), the flow through global placement with its placement
+lock,design,bench,mutants`), the four-state reset check
+(scripts/xcheck.sh), the flow through global placement with its placement
 checks, the early sign-off on the placed database and the floorplan check
 (scripts/check_floorplan.py), and closes with a line of passed and failed
 steps.
