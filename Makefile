@@ -4,7 +4,7 @@ BUILD ?= build
 CONFIG := signoff/twe_chip.toml
 THREADS ?= 8
 
-.PHONY: all ci bench mutants early check-floorplan xcheck model cases signoff clean
+.PHONY: all ci bench mutants coverage early check-floorplan check-layout scan-shift scan-shift-placed bonding xcheck model cases signoff clean
 
 all: place
 
@@ -18,6 +18,9 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) --only mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage --out $(BUILD)/coverage
 
 xcheck:
 	bash scripts/xcheck.sh
@@ -38,9 +41,27 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py $(PLACED_ODB_ARGS)
 
+# OWN CHECKS ON THE LAYOUT
+# The current files are the sign-off command's own, so this runs after signoff run.
+check-layout:
+	python3 scripts/check_layout.py --odb $(FINAL_ODB) --gds $(SEALED_GDS) --ir $(BUILD)/signoff/twe_chip/ir
+
+# The landing checks shift the chains of the placed netlist, which are stitched at global placement.
+scan-shift-placed: place
+	echo 'read_db $(PLACED_ODB); write_verilog $(BUILD)/scan-placed.v' | openroad -no_splash -exit
+	python3 scripts/scan_shift.py --netlist $(BUILD)/scan-placed.v --out $(BUILD)/scan-placed --threads $(THREADS)
+
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(FLOW_RESULTS)/6_final.v --out $(BUILD)/scan --threads $(THREADS)
+
+# PACKAGE
+bonding:
+	python3 scripts/bonding.py
+
 # SIGN-OFF
-signoff: final
-	signoff run $(CONFIG)
+# The flow to the sealed GDS, the sign-off command and the project's own checks, from a clean checkout.
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -338,10 +338,18 @@ fixed while the rest is placed around them:
   three rows above, four to a row, in the order of their pads.
 - Each of the 64 word registers of the output link sits on the first free
   row beyond its macro's pin-side halo, under its own read data pin.
+- Each of the 34 output link registers (out_clk, out_valid and
+  out_data[31:0]) takes the free site nearest its pad within 100 um of the
+  core edge. Where a macro stands flush with the edge (bank 3, bank 2 and
+  the list buffer's high half), the register sits in the bank channel or at
+  the end of the macro, up to about 110 um from its pad.
 
-From the resize step on, both groups are freed and held in placement
-regions: an 80 um square at the in_clk pad, and two rows along each pin edge
-of the list buffer. Regions are not declared for global placement itself,
+From the resize step on, the groups are freed and held in placement
+regions: an 80 um square at the in_clk pad, two rows along each pin edge
+of the list buffer, and a box on each output register's own row, 20 um
+either side of it and cut back at any halo. After legalization the region
+cells are fixed where they stand, because the placement improver that runs
+next ignores regions. Regions are not declared for global placement itself,
 because it counts every macro and blockage of the core against a region's
 area and diverges (GPL-0304).
 
@@ -434,7 +442,9 @@ a kit buffer after the mux that stays in the netlist. The branch must stay
 short: through the full link tree, in_ready into 8 pF misses its 4 ns board
 budget by about 1 ns at the slow corner. The tree step builds the branch
 below the kept buffer inside the capture region, with leaves of at most 8,
-and does not balance it against the link tree. The branch then runs early
+and does not balance it against the link tree. It hangs the branch buffer
+itself on a leaf of the link tree, three buffers after the mux, so the
+repair hook moves it back to the mux output before any repair. The branch then runs early
 by about the link tree's insertion delay. The paths from the capture
 registers into the framing logic lose that much hold slack, and the path
 from the link logic into in_ready loses it from setup, which has about 5 ns
@@ -449,14 +459,77 @@ clk_out
 ~~~~~~~
 
 out_clk is a register output that toggles on every link clock edge, and the
-SDC declares clk_out on its pin, divided by two from clk_link. There is no
+SDC declares clk_out on its port, divided by two from clk_link. There is no
 tree below it. Every out_data and out_valid edge must reach its pad within
 1.2 ns of the out_clk edge, and those pads spread over 2 mm of the east and
-north edges. The plan is to place the 34 pin registers at their pads, give
-them equal latency from one branch of the link tree, and buffer their wires
-to the pads alike. These paths are judged only with the tree in place,
-because before it clk_out has no latency and they read about 11 ns short.
+north edges. The 34 registers therefore sit at their pads, are all the same
+cell (sg13g2_sdfrbpq_2), and drive nothing but their pad, so that every pad
+sees the same input slew. Their other loads (the sequencer reads out_clk
+and out_valid, and the scan chain reads each one) go behind a buffer.
+
+The window is narrow at the slow corner. The 30 mA pad rises in about
+4.2 ns and falls in about 3.55 ns into 8 pF, so a rising bit against a
+falling out_clk starts 0.67 ns late. With 0.25 ns of setup uncertainty,
+0.28 ns is left for clock skew between the registers and the difference in
+their clock-to-output delays.
+
+These paths are judged with one corner loaded. With the slow and fast
+corners in one session the forwarded clock's latency mixes them and the
+paths read about 5 ns wrong, so the flow's repair leaves them out.
 
 In scan shift, the clk pad clocks both domains, the link domain through the
 test clock mux. The tree built for functional mode serves, and the lockup
 latch covers the change of tree in the chain.
+
+Flow
+----
+
+The flow is OpenROAD-flow-scripts driven from the project's Makefile, with
+the settings split by stage under flow/settings and the hooks under
+flow/scripts. Each stage keeps its database in the work folder and has a
+key, a hash of its settings and hooks and of the key before it, so a stage
+is run again only when the content of its inputs changes. The RTL and the
+constraints belong to the synthesis key.
+
+================ ============================================================
+Stage            Own hooks
+================ ============================================================
+synthesis        hierarchical, ABC_AREA, without Yosys's generic ABC pass
+floorplan        pad ring, keep-out, scan replacement, macros, power grid,
+                 routing tracks
+placement        fixed registers at pads and macros, scan stitching, regions,
+                 region cells fixed after legalization
+clock tree       output link registers, capture branch, repair at the slow
+                 and fast corners
+routing          global routing capacity, antenna repair, fill cells
+finish           extraction, GDS, then the seal ring and fill
+================ ============================================================
+
+Timing is repaired after the tree, at the slow and fast corners together,
+with a hold margin of 50 ps. Two groups of paths are left out of that
+repair, each with its reason in the hook. The output link's paths read
+about 5 ns wrong when both corners are loaded, because the forwarded
+clock's latency mixes them. scan_en is free in the flow only so that the
+shift paths get hold repair, and sign-off holds it by case analysis. Both
+groups are judged by ``make port-report``, one corner per session, and by
+sign-off.
+
+Global routing derates Metal2 to Metal5 by 0.3, as at placement, and the
+register channels by 0.1 on the horizontal layers. Each bank channel
+carries the bank's read data out and its write data in, about 300 straight
+wires through an 80 um opening between the halos.
+
+The seal ring and fill are added to the GDS by flow/scripts/seal_fill.py:
+the kit's seal ring cell at the die edge, Activ and GatPoly fill in tiles
+kept 1.5 um from every cell outline, and metal fill on each layer that is
+under its density limit, kept out of macros, pads and the keep-out.
+
+The project's own checks on the final layout are scripts/check_layout.py
+(utilization, the keep-out, current density against the technology LEF,
+TopMetal2 wide-line spacing and clock-pin slew), scripts/scan_shift.py (a
+pattern through every chain at 20 MHz), flow/scripts/bank_slack.tcl (the
+per-bank request and return slack) and scripts/bonding.py (pad list and
+bonding diagram). The kit's DRC deck carries TM2.bR, but on a test layout
+with two 10 um TopMetal2 lines 4 um apart over 100 um it reported nothing,
+so the project's check measures the rule itself. No SDC limits the slew on
+clock paths, so the clock-pin slew check reports that it does not apply.

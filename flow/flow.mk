@@ -6,6 +6,8 @@ FLOW_REPORTS = $(abspath $(FLOW_WORK))/reports
 
 PLACED_ODB = $(FLOW_WORK)/results/3_3_place_gp.odb
 PLACED_ODB_ARGS = --odb $(PLACED_ODB)
+FINAL_ODB = $(FLOW_WORK)/results/6_final.odb
+SEALED_GDS = $(FLOW_WORK)/results/6_sealed.gds
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -16,34 +18,63 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	OBJECTS_DIR=$(abspath $(FLOW_WORK))/objects \
 	NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: synth floorplan place place-report cts route final flow-clean
+.PHONY: synth floorplan place place-report place-all cts grt route final gds sealed flow-clean
 
-# STALE RESULTS
-# The flow's own make tracks the RTL but not these files. A change to the settings or constraints reruns the flow
-# from synthesis, a change to a hook script or the pad list from the floorplan. The report, check and picture
-# scripts read the results and change none.
-READ_ONLY_SCRIPTS = flow/scripts/check_place.tcl flow/scripts/report_place.tcl flow/scripts/picture.tcl
-HOOK_SCRIPTS = $(filter-out $(READ_ONLY_SCRIPTS),$(wildcard flow/scripts/*.tcl))
-
-$(FLOW_WORK)/settings.stamp: flow/config.mk $(wildcard flow/sdc/*.sdc)
-	rm -rf $(FLOW_RESULTS)
-	mkdir -p $(FLOW_WORK)
-	touch $@
-
-$(FLOW_WORK)/scripts.stamp: flow/pads.csv $(HOOK_SCRIPTS) | $(FLOW_WORK)/settings.stamp
-	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
-	touch $@
+# STAGE KEYS
+# A stage runs again when the content of its inputs changes, never on their dates alone, so a checkout laid
+# anew keeps its results. Each key hashes the stage's settings and hook scripts with the key of the stage
+# before it. The stages call the flow's do- targets, which skip its own date checks.
+stage_key = $(shell (echo $(1); cat $(2) 2>/dev/null) | sha1sum | cut -c1-16)
+KEY_SYNTH := $(call stage_key,synth,flow/config.mk flow/settings/synth.mk rtl/*.sv flow/sdc/*.sdc)
+KEY_FLOORPLAN := $(call stage_key,$(KEY_SYNTH),flow/settings/floorplan.mk flow/pads.csv \
+	flow/scripts/keep_clock_cells.tcl flow/scripts/pads.tcl flow/scripts/tracks.tcl flow/scripts/fastroute.tcl \
+	flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pdn.tcl)
+KEY_PLACE_GP := $(call stage_key,$(KEY_FLOORPLAN),flow/settings/place.mk flow/scripts/scan.tcl \
+	flow/scripts/regions.tcl)
+KEY_PLACE := $(call stage_key,$(KEY_PLACE_GP),flow/scripts/region_groups.tcl flow/scripts/hold_regions.tcl)
+KEY_CTS := $(call stage_key,$(KEY_PLACE),flow/settings/cts.mk flow/scripts/pre_cts.tcl \
+	flow/scripts/cts_repair.tcl)
+KEY_ROUTE := $(call stage_key,$(KEY_CTS),flow/settings/route.mk flow/scripts/route_layers.tcl)
+KEY_FINISH := $(call stage_key,$(KEY_ROUTE),flow/settings/finish.mk)
+KEY_SEALED := $(call stage_key,$(KEY_FINISH),flow/scripts/seal_fill.py)
+STAGE = flow/stage.sh
 
 # STAGES
-synth: $(FLOW_WORK)/settings.stamp $(FLOW_WORK)/scripts.stamp
-	$(ORFS) synth
+synth:
+	$(STAGE) synth $(KEY_SYNTH) $(FLOW_RESULTS)/1_synth.odb \
+	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 floorplan: synth
-	$(ORFS) floorplan
+	$(STAGE) floorplan $(KEY_FLOORPLAN) $(FLOW_RESULTS)/2_floorplan.odb $(ORFS) do-floorplan
 
+# Global placement is where the landing checks stop.
 place: floorplan
-	$(ORFS) 3_3_place_gp
+	$(STAGE) place_gp $(KEY_PLACE_GP) $(FLOW_RESULTS)/3_3_place_gp.odb \
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place
+
+place-all: place
+	$(STAGE) place $(KEY_PLACE) $(FLOW_RESULTS)/3_place.odb \
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: place-all
+	$(STAGE) cts $(KEY_CTS) $(FLOW_RESULTS)/4_cts.odb $(ORFS) do-cts
+
+grt: cts
+	$(STAGE) grt $(KEY_ROUTE) $(FLOW_RESULTS)/5_1_grt.odb $(ORFS) do-5_1_grt
+
+route: grt
+	$(STAGE) route $(KEY_ROUTE) $(FLOW_RESULTS)/5_route.odb \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: route
+	$(STAGE) final $(KEY_FINISH) $(FLOW_RESULTS)/6_final.gds $(ORFS) do-finish do-gds
+
+sealed: final
+	$(STAGE) sealed $(KEY_SEALED) $(SEALED_GDS) \
+	  bash -c 'set -o pipefail; PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	    klayout -n sg13g2 -zz -r flow/scripts/seal_fill.py -rd input=$(FLOW_RESULTS)/6_final.gds \
+	    -rd output=$(SEALED_GDS) -rd threads=$(FLOW_THREADS) 2>&1 | tee $(FLOW_LOGS)/6_sealed.log'
 
 # Two sessions on the placed database, neither saved: the first buffers wide nets only, the second also repairs
 # setup as the clock tree step will.
@@ -55,14 +86,43 @@ place-report: place
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/scripts/picture.tcl
 	python3 flow/scripts/picture_png.py $(FLOW_REPORTS)/3_place.ppm $(FLOW_REPORTS)/3_place.png
 
-cts: place
-	$(ORFS) cts
-
-route: cts
-	$(ORFS) route
-
-final: route
-	$(ORFS) finish
-
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+# A read-only timing report of a saved stage, for example make stage-report STAGE=4_cts.
+stage-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=$(STAGE)_report REPORT_STAGE=$(STAGE)
+
+# PER-BANK SLACK
+# Reads the routed database by default. A placed database is given with BANK_SLACK_SPEF= BANK_SLACK_CLOCKS=ideal.
+BANK_SLACK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+BANK_SLACK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+BANK_SLACK_CLOCKS ?= propagated
+
+.PHONY: bank-slack
+bank-slack:
+	mkdir -p $(FLOW_REPORTS)
+	SLOW_LIB_FILES="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+	BANK_SLACK_ODB=$(BANK_SLACK_ODB) BANK_SLACK_SPEF=$(BANK_SLACK_SPEF) BANK_SLACK_CLOCKS=$(BANK_SLACK_CLOCKS) \
+	BANK_SLACK_FILE=$(FLOW_REPORTS)/bank_slack.rst \
+	openroad -no_splash -exit flow/scripts/bank_slack.tcl
+
+# Port timing of a saved stage at one corner, for example make port-report STAGE=4_cts CORNER=FAST.
+CORNER ?= SLOW
+port-report:
+	PORTS_LIB_FILES="$$($(ORFS) print-$(CORNER)_LIB_FILES | sed -n 's/^$(CORNER)_LIB_FILES: //p')" \
+	PORTS_ODB=$(FLOW_RESULTS)/$(STAGE).odb PORTS_SPEF=$(PORTS_SPEF) \
+	openroad -no_splash -exit flow/scripts/report_ports.tcl 2>&1 | tee $(FLOW_REPORTS)/$(STAGE)_ports_$(CORNER).rpt
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session of its own corner, since with both corners loaded the fast view
+# takes the slow corner's clock-to-output delays. The constraints are the committed ones of each mode.
+VIEWS = $(BUILD)/views
+.PHONY: views
+views: sealed
+	mkdir -p $(VIEWS)
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(SEALED_GDS) $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/twe_chip.lef \
+	  $(FLOW_RESULTS)/twe_chip_slow.lib $(FLOW_RESULTS)/twe_chip_fast.lib $(VIEWS)/
+	cp flow/sdc/func.sdc flow/sdc/shift.sdc $(VIEWS)/

@@ -90,15 +90,21 @@ def dump(odb_path, out_path):
 
 # SETTINGS
 
-def read_settings(path):
-    """Reads the make assignments of a flow config, expanding the few variables it defines itself."""
+def read_settings(path, values=None):
+    """Reads the make assignments of a flow config and the files it includes, expanding the few variables it
+    defines itself."""
     text = open(path).read().replace("\\\n", " ")
-    values = {
-        "FLOW_DIR": os.path.dirname(os.path.abspath(path)),
-        "PROJECT_DIR": os.path.dirname(os.path.dirname(os.path.abspath(path))),
-    }
-    preset = set(values)
+    if values is None:
+        values = {
+            "FLOW_DIR": os.path.dirname(os.path.abspath(path)),
+            "PROJECT_DIR": os.path.dirname(os.path.dirname(os.path.abspath(path))),
+        }
+    preset = {"FLOW_DIR", "PROJECT_DIR"}
     for line in text.splitlines():
+        include = re.match(r"\s*include\s+(\S+)\s*$", line)
+        if include:
+            read_settings(re.sub(r"\$\(([A-Z_0-9]+)\)", lambda m: values.get(m.group(1), ""), include.group(1)), values)
+            continue
         match = re.match(r"\s*(?:export\s+)?([A-Z_0-9]+)\s*(:=|\?=|\+=|=)\s*(.*)$", line)
         if not match or line.lstrip().startswith("#") or match.group(1) in preset:
             continue

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: function, four-state reset, flow through global placement, early sign-off, floorplan targets.
+# Landing checks: function with mutants and coverage, four-state reset, flow through global placement, early sign-off, floorplan targets, scan shift.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -32,11 +32,12 @@ verdict() {
 }
 
 step model python3 model/twe_ref.py
-step function verdict function signoff run signoff/twe_chip.toml --only lock,design,bench,mutants
+step function verdict function signoff run signoff/twe_chip.toml --only lock,design,bench,mutants,coverage
 step xcheck bash scripts/xcheck.sh
 step place make place
 step early verdict early signoff run signoff/twe_chip.toml --early build/flow/results/3_3_place_gp.odb
 step floorplan python3 scripts/check_floorplan.py
+step scan make scan-shift-placed
 
 echo "ci: ${failures[*]:-no step} failed"
 echo "$passed passed, $failed failed"

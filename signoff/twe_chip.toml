@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/flow/results/1_2_yosys.v"
 odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+gds = "build/flow/results/6_sealed.gds"
 
 # CORNERS
 [[corner]]

@@ -74,6 +74,7 @@ dict for {edge entries} $pads {
 }
 
 # FILL, BOND PADS AND PORTS
+# The bond pads carry the ports, one pin each, since the router takes no port with two pins (DRT-0302).
 place_corners sg13g2_Corner
 set fillers [regexp -all -inline {\S+} $::env(IO_FILLER_CELLS)]
 foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
@@ -82,5 +83,4 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 connect_by_abutment
 place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 -$::env(IO_BONDPAD_SIZE)] \
   [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
-place_io_terminals */pad
 remove_io_rows

@@ -61,3 +61,40 @@ foreach inst [$block getInsts] {
   lappend boxes [list [$box xMin] $y [$box xMax] [expr {$y + 2 * $row_height}]]
 }
 hold_in_region words $boxes u_core/u_out_link/staged_word*
+
+# OUTPUT REGISTERS
+# A box on the register's own row, 20 um either side of where regions.tcl set it beside its pad, cut back at any
+# placement blockage (the legalizer keeps region cells off a halo that covers only part of a row).
+set region [odb::dbRegion_create $block outputs]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region outputs]
+set half [ord::microns_to_dbu 20]
+set count 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIRM" || ![string match u_core/u_out_link/* [$inst getName]] ||
+      [string match *staged_word* [$inst getName]]} {
+    continue
+  }
+  set cell [$inst getBBox]
+  set low [expr {max([$core xMin], [$cell xMin] - $half)}]
+  set high [expr {min([$core xMax], [$cell xMax] + $half)}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] >= [$cell yMax] || [$box yMax] <= [$cell yMin]} {
+      continue
+    }
+    if {[$box xMax] <= [$cell xMin]} {
+      set low [expr {max($low, [$box xMax])}]
+    } elseif {[$box xMin] >= [$cell xMax]} {
+      set high [expr {min($high, [$box xMin])}]
+    }
+  }
+  odb::dbBox_create $region $low [$cell yMin] $high [$cell yMax]
+  $inst setPlacementStatus PLACED
+  $group addInst $inst
+  incr count
+}
+if {$count != 34} {
+  utl::error FLW 51 "Region outputs holds $count registers, expected 34."
+}
+puts "Region outputs: $count cells in $count boxes"

@@ -31,21 +31,100 @@ proc pad_of_port {port} {
   utl::error FLW 41 "No pad on port $port."
 }
 
-# Sets a cell on the row that starts at y, at the site at or right of x, in the row's orientation.
+# Sets a cell on the row that starts at y, at the site at or right of x, in the row's orientation. Rows are cut
+# at macros and their halos, so the row must hold the whole cell.
 proc fix_cell {inst x y} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set site [ord::microns_to_dbu 0.48]
   set x [expr {[$core xMin] + ($x - [$core xMin] + $site - 1) / $site * $site}]
+  set width [[$inst getMaster] getWidth]
   foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] == $y} {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x + $width <= [$box xMax]} {
       $inst setOrient [$row getOrient]
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
-      return [expr {$x + [[$inst getMaster] getWidth]}]
+      return [expr {$x + $width}]
     }
   }
-  utl::error FLW 43 "No row starts at [ord::dbu_to_microns $y]."
+  utl::error FLW 43 "No row holds [$inst getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]."
+}
+
+# Sets a cell on the free row site nearest to the point x y, within a band along the core edge on the given
+# side. Macros stand flush with the core edge in places, so the site can lie beside a macro rather than at the
+# pad.
+set ::taken {}
+set ::blocked {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend ::blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc fix_cell_near {inst x y side} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [ord::microns_to_dbu 0.48]
+  set band [ord::microns_to_dbu 100]
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set low [$box xMin]
+    set high [expr {[$box xMax] - $width - $site}]
+    if {$side eq "north" && [$box yMin] < [$core yMax] - $band} {
+      continue
+    }
+    if {$side eq "east" && $high + $width < [$core xMax] - $band} {
+      continue
+    }
+    if {$side eq "east"} {
+      set low [expr {max($low, [$core xMax] - $band)}]
+    }
+    if {$high < $low} {
+      continue
+    }
+    set candidates [list [expr {min(max($x - $width / 2, $low), $high)}]]
+    set row_top [expr {[$box yMin] + [ord::microns_to_dbu 3.78]}]
+    set used_here {}
+    foreach used $::taken {
+      lassign $used used_y used_low used_high
+      if {$used_y == [$box yMin]} {
+        lappend used_here [list $used_low $used_high]
+      }
+    }
+    foreach blocked $::blocked {
+      lassign $blocked x1 y1 x2 y2
+      if {$y1 < $row_top && $y2 > [$box yMin]} {
+        lappend used_here [list $x1 $x2]
+      }
+    }
+    foreach used $used_here {
+      lassign $used used_low used_high
+      set right [expr {[$box xMin] + ($used_high - [$box xMin] + 2 * $site - 1) / $site * $site}]
+      lappend candidates [expr {$used_low - $width - $site}] $right
+    }
+    foreach candidate $candidates {
+      if {$candidate < $low || $candidate > $high} {
+        continue
+      }
+      set free 1
+      foreach used $used_here {
+        lassign $used used_low used_high
+        if {$candidate < $used_high + $site && $candidate + $width + $site > $used_low} {
+          set free 0
+        }
+      }
+      set distance [expr {abs($candidate + $width / 2 - $x) + abs([$box yMin] - $y)}]
+      if {$free && ($best eq "" || $distance < [lindex $best 0])} {
+        set best [list $distance $candidate [$box yMin]]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 50 "No free site near the pad of [$inst getName]."
+  }
+  set end [fix_cell $inst [lindex $best 1] [lindex $best 2]]
+  lappend ::taken [list [lindex $best 2] [lindex [$inst getLocation] 0] $end]
 }
 
 # CAPTURE BRANCH
@@ -116,4 +195,41 @@ foreach inst $words {
   set x [expr {min(max($pin_x - $width / 2, [$macro_box xMin]), [$macro_box xMax] - $width - $site)}]
   fix_cell $inst $x [expr {[$core yMin] + $rows * $row_height}]
 }
-puts "Fixed [llength $registers] capture registers and [llength $words] word registers"
+# OUTPUT REGISTERS
+# The forwarded clock and every output bit leave straight from a register on the row nearest their pad, so that
+# the clock and the data see the same register, wire and pad delays.
+set outputs {}
+foreach bterm [$block getBTerms] {
+  if {![string match {out_data*} [$bterm getName]] && [$bterm getName] ni {out_valid out_clk}} {
+    continue
+  }
+  set pad [pad_of_port [$bterm getName]]
+  set register ""
+  foreach iterm [[[$pad findITerm c2p] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      set register [$iterm getInst]
+    }
+  }
+  if {$register eq ""} {
+    utl::error FLW 47 "No register drives the pad of [$bterm getName]."
+  }
+  set pad_box [$pad getBBox]
+  set pin_box [[$pad findITerm c2p] getBBox]
+  if {[$pad_box yMin] > [$core yMax]} {
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [$core yMax]
+    set side north
+  } elseif {[$pad_box xMin] > [$core xMax]} {
+    set x [$core xMax]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set side east
+  } else {
+    utl::error FLW 48 "The pad of [$bterm getName] is on neither the north nor the east edge."
+  }
+  fix_cell_near $register $x $y $side
+  lappend outputs $register
+}
+if {[llength $outputs] != 34} {
+  utl::error FLW 49 "Found [llength $outputs] output registers, expected 34."
+}
+puts "Fixed [llength $registers] capture registers, [llength $words] word registers and [llength $outputs] output registers"

@@ -57,13 +57,14 @@ foreach inst $order {
 
 # Each chain ends on its scan_out pad, never on the first stage of a synchronizer.
 set chains $::env(SCAN_CHAINS)
-set length [expr {([llength $order] + $chains - 1) / $chains}]
+set count [llength $order]
 set lockup_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set lockups 0
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $length}]
-  set last [expr {min($first + $length, [llength $order]) - 1}]
+  # Chain lengths differ by one flop at most.
+  set first [expr {($chain * $count) / $chains}]
+  set last [expr {(($chain + 1) * $count) / $chains - 1}]
   set members [lrange $order $first $last]
   if {[string match */first* [[lindex $members end] getName]]} {
     set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
@@ -92,7 +93,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set high [new_net ${name}_high]
       [$tie findITerm L_HI] connect $high
       [$lockup findITerm RESET_B] connect $high
-      set previous [new_net $name]
+      set previous [new_net ${name}_q]
       [$lockup findITerm Q] connect $previous
     }
     set data [$inst findITerm SCD]

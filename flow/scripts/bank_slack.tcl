@@ -1,0 +1,220 @@
+# SLOW CORNER
+if {![llength $::env(SLOW_LIB_FILES)]} {
+  error "SLOW_LIB_FILES is empty"
+}
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(BANK_SLACK_ODB)
+read_sdc [file join [file dirname [file normalize [info script]]] .. sdc func.sdc]
+
+# PARASITICS
+set spef ""
+if {[info exists ::env(BANK_SLACK_SPEF)]} {
+  set spef $::env(BANK_SLACK_SPEF)
+}
+if {$spef ne ""} {
+  if {![file readable $spef]} {
+    error "SPEF $spef not readable"
+  }
+  read_spef $spef
+  set parasitics "parasitics from [file tail $spef]"
+} else {
+  source [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
+  estimate_parasitics -placement
+  set parasitics "no SPEF, wires estimated from placement"
+}
+
+# A SPEF whose net names do not match the database is read without an error, so its coverage is checked here.
+sta::with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "parasitic annotation report not understood: $annotation"
+}
+set nets [llength [get_nets -hierarchical *]]
+puts "Unannotated drivers $unannotated of $nets nets"
+if {$unannotated > $nets / 100} {
+  error "more than 1% of the nets carry no parasitics"
+}
+
+# CLOCKS
+# A database without a clock tree is timed with BANK_SLACK_CLOCKS=ideal, because its unbuffered clock nets
+# would swamp every path.
+set clocks propagated
+if {[info exists ::env(BANK_SLACK_CLOCKS)]} {
+  set clocks $::env(BANK_SLACK_CLOCKS)
+}
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+} elseif {$clocks ne "ideal"} {
+  error "BANK_SLACK_CLOCKS must be propagated or ideal, not $clocks"
+}
+
+# PATH SETS
+set lanes {}
+for {set lane 0} {[llength [get_cells -quiet u_core/g_lane?$lane?.u_lane/e4_valid*]]} {incr lane} {
+  lappend lanes $lane
+}
+if {![llength $lanes]} {
+  error "no lane data register found"
+}
+set banks {0 1 2 3}
+
+proc cells {pattern} {
+  set found [get_cells -quiet $pattern]
+  if {![llength $found]} {
+    error "no cell matches $pattern"
+  }
+  return $found
+}
+
+proc pins {pattern} {
+  set found [get_pins -quiet $pattern]
+  if {![llength $found]} {
+    error "no pin matches $pattern"
+  }
+  return $found
+}
+
+set lane_requests [cells u_core/g_lane?*?.u_lane/request_*]
+set lane_data {}
+foreach lane $lanes {
+  lappend lane_data {*}[pins u_core/g_lane?$lane?.u_lane/e4_*/D]
+}
+
+# WORST PATH PER SET
+# Each endpoint keeps its worst path from the given startpoints, so the path count is the number of endpoints
+# reached. An empty start list means every startpoint.
+set results {}
+
+proc measure {bank column from to} {
+  global results
+  set arguments [list -path_delay max -to $to -group_path_count 1000000 -endpoint_path_count 1]
+  if {[llength $from]} {
+    lappend arguments -from $from
+  }
+  set paths [find_timing_paths {*}$arguments]
+  set reached [llength [lsort -unique [lmap path $paths {get_full_name [get_property $path endpoint]}]]]
+  if {!$reached} {
+    error "bank $bank $column: no constrained path to [llength $to] endpoints"
+  }
+  set worst [lindex $paths 0]
+  foreach path $paths {
+    if {[get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  set start [get_full_name [get_property $worst startpoint]]
+  if {[regexp {g_lane\[(\d+)\]} $start -> lane]} {
+    set unit "lane $lane"
+  } elseif {[string match u_core/u_decoder/* $start]} {
+    set unit "node write"
+  } elseif {[string match u_core/u_xbar/* $start]} {
+    set unit crossbar
+  } else {
+    set unit [lindex [split $start /] 1]
+  }
+  dict set results $bank $column [dict create slack [get_property $worst slack] reached $reached \
+    listed [llength $to] unit $unit start $start end [get_full_name [get_property $worst endpoint]]]
+}
+
+foreach bank $banks {
+  set node_bank u_core/g_bank?$bank?.u_bank
+  set macros [cells $node_bank/*/macro]
+  set request_register [pins $node_bank/access_*/D]
+
+  # E0 TO E1
+  # The grant matching couples every lane request register to every bank, and the node write feeds the same
+  # logic, so the request path is taken from every startpoint, and once more from the lane registers alone.
+  measure $bank request {} $request_register
+  measure $bank lanes $lane_requests $request_register
+
+  # E1 TO E2
+  set sram_inputs [pins $node_bank/*/macro/A_ADDR*]
+  foreach pin {A_DIN* A_MEN A_WEN A_REN} {
+    lappend sram_inputs {*}[pins $node_bank/*/macro/$pin]
+  }
+  lappend sram_inputs {*}[pins $node_bank/read_*/D]
+  measure $bank sram_input [cells $node_bank/access_*] $sram_inputs
+
+  # E2 TO E3
+  measure $bank sram_read $macros [pins $node_bank/return_data*/D]
+
+  # E3 TO E4
+  measure $bank return [cells $node_bank/return_*] $lane_data
+}
+
+# TABLES
+set columns {request lanes sram_input sram_read return}
+set titles {Request "Lanes only" "SRAM input" "SRAM read" Return}
+set table_file $::env(BANK_SLACK_FILE)
+set csv_file [file rootname $table_file].csv
+if {[info exists ::env(BANK_SLACK_CSV)]} {
+  set csv_file $::env(BANK_SLACK_CSV)
+}
+
+set slack_rows [list [list Bank {*}[lreplace $titles 1 0 From]]]
+set count_rows [list [list Bank {*}$titles]]
+set csv [open $csv_file w]
+puts $csv "bank,path,slack_ns,endpoints_reached,endpoints_listed,startpoint,endpoint"
+set negative {}
+foreach bank $banks {
+  set slacks {}
+  set counts {}
+  foreach column $columns title $titles {
+    set result [dict get $results $bank $column]
+    set slack [dict get $result slack]
+    lappend slacks [format %.3f $slack]
+    lappend counts "[dict get $result reached]/[dict get $result listed]"
+    if {$slack <= 0} {
+      lappend negative [format "bank %d %s %.3f" $bank $title $slack]
+    }
+    puts $csv [format "%d,%s,%.3f,%d,%d,%s,%s" $bank $column $slack [dict get $result reached] \
+      [dict get $result listed] [dict get $result start] [dict get $result end]]
+  }
+  lappend slack_rows [list $bank {*}[lreplace $slacks 1 0 [dict get $results $bank request unit]]]
+  lappend count_rows [list $bank {*}$counts]
+}
+close $csv
+
+proc table {caption rows} {
+  set widths {}
+  foreach cell [lindex $rows 0] {
+    lappend widths 0
+  }
+  foreach row $rows {
+    set index 0
+    foreach cell $row {
+      lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
+      incr index
+    }
+  }
+  set rule [join [lmap width $widths {string repeat = $width}] " "]
+  set lines [list ".. table:: $caption" ""]
+  lappend lines "   $rule"
+  foreach row $rows {
+    set cells {}
+    foreach cell $row width $widths {
+      lappend cells [format "%-*s" $width $cell]
+    }
+    lappend lines "   [string trimright [join $cells " "]]"
+    if {$row eq [lindex $rows 0]} {
+      lappend lines "   $rule"
+    }
+  }
+  lappend lines "   $rule" ""
+  return [join $lines \n]
+}
+
+set text [table "Slow-corner setup slack (ns) by bank, $parasitics, $clocks clocks, [file tail $::env(BANK_SLACK_ODB)]" \
+  $slack_rows]
+append text \n [table "Endpoints reached out of endpoints listed" $count_rows]
+if {[llength $negative]} {
+  append text \n "Slack is not positive on [join $negative ", "]." \n
+} else {
+  append text \n "Every slack in the table is positive." \n
+}
+set report [open $table_file w]
+puts -nonewline $report $text
+close $report
+puts $text
+puts "Table in $table_file, paths in $csv_file"

@@ -1,0 +1,12 @@
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan.tcl
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/regions.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/region_groups.tcl
+# The capture branch region is an 80 um square at the in_clk pad, about a fifth filled by its 20 cells.
+export CAPTURE_REGION_SIZE = 80
+export PLACE_DENSITY = 0.60
+# Timing-driven placement aborts on this design inside its rebuffering (an OpenSTA assertion in findRequireds),
+# so global placement is driven by wire length and timing repair follows after it.
+export GPL_TIMING_DRIVEN = 0
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/hold_regions.tcl

@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Full sign-off from the checkout: flow to the sealed GDS, the sign-off command, then the project's own checks.
+set -u
+cd "$(dirname "$0")/.."
+THREADS=${THREADS:-8}
+mkdir -p build/signoff-logs
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/signoff-logs/$name.log
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "signoff: $name passed ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "signoff: $name FAILED ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log"
+  fi
+}
+
+# LAYOUT
+step flow make sealed THREADS="$THREADS"
+
+# SIGN-OFF COMMAND
+# Only SIGNOFF PASS is signed off. OPEN means that every miss is on the pending list, so the run goes on and
+# the verdict is printed.
+verdict() {
+  signoff run signoff/twe_chip.toml -j "$THREADS"
+  local status=$?
+  echo "exit $status"
+  [ $status -eq 0 ]
+}
+step command verdict
+grep "^SIGNOFF" build/signoff-logs/command.log || true
+
+# OWN CHECKS
+step scan_shift make scan-shift
+step layout make check-layout
+step bank_slack make bank-slack
+step xcheck bash scripts/xcheck.sh
+step bonding python3 scripts/bonding.py
+
+echo "signoff: ${failures[*]:-no step} failed"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
