@@ -514,10 +514,11 @@ shift paths get hold repair, and sign-off holds it by case analysis. Both
 groups are judged by ``make port-report``, one corner per session, and by
 sign-off.
 
-Global routing derates Metal2 to Metal5 by 0.3, as at placement, and the
-register channels by 0.1 on the horizontal layers. Each bank channel
-carries the bank's read data out and its write data in, about 300 straight
-wires through an 80 um opening between the halos.
+Global routing derates the vertical layers (Metal2 and Metal4) by 0.3, as
+at placement, and the horizontal layers (Metal3 and Metal5) by 0.15. Each
+bank channel carries the bank's read data out and its write data in, about
+300 straight wires through the 80 um between the halos, and at 0.3 the
+channel mouths overflowed.
 
 The seal ring and fill are added to the GDS by flow/scripts/seal_fill.py:
 the kit's seal ring cell at the die edge, Activ and GatPoly fill in tiles

@@ -5,3 +5,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
 # Global routing leaves about 400 gcells overflowed by one to three tracks at the bank channel mouths and along
 # the macro edges after its 30 rounds. Detailed routing is allowed to finish them rather than stopping here.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The flow's repair with global routing parasitics reroutes incrementally after each step, which took over
+# 15 minutes a step at this size. Setup and hold were repaired after the tree, so this pass is skipped, and the
+# remaining slew and capacitance misses go to the repair on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
