@@ -6,3 +6,9 @@ place-noabc,global placement,-7.872,-18280.324,-0.701,-0.252,-86.359,0.0995,1.12
 place-registers,global placement,-7.933,-21507.234,-0.700,-0.459,-279.620,0.0985,1.1217,not run,54136,1.065,capture and word registers fixed at their pad and macros
 place-in-ready-pad,global placement,-9.018,-18087.123,-0.700,-0.347,-59.545,0.1000,1.1093,not run,54136,1.065,in_ready pad beside in_clk
 place-lane-grant-record,global placement,-6.330,-21259.461,-0.701,-0.409,-95.031,0.0993,1.1378,not run,55284,1.077,lane follows its own grants; explicit prefix adders (commit 9a2bd60)
+place-eb50f9e,global placement,,,,,,,,not run,55284,1.077,baseline for the clock tree (placement of the first landing rebuilt)
+cts-first,clock tree,-6.328,-3144.0,-4.890,-4.877,-130.6,,,not run,70873,1.366,output link read in two corners at once; slow alone -0.617 setup -0.951 hold; in_ready -0.204
+cts-output-registers,clock tree,-6.955,,-1.978,-0.462,-0.5,,,not run,,,output registers at their pads: output link slow -1.300 setup -0.887 hold; in_ready +0.063
+cts-output-buffers,clock tree,-6.955,,-1.978,-0.462,-0.5,,,not run,72279,1.387,one cell per output register driving its pad alone: output link slow -0.099 setup +0.245 hold; fast met
+route-flat,global route,,,,,,1321,,not run,,,flat 0.3 derating: channel mouths of banks 0 and 2 overflow
+route-channels,global route,,,,,,58,,not run,,,horizontal layers derated 0.15
