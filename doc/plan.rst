@@ -467,11 +467,14 @@ cell (sg13g2_sdfrbpq_2), and drive nothing but their pad, so that every pad
 sees the same input slew. Their other loads (the sequencer reads out_clk
 and out_valid, and the scan chain reads each one) go behind a buffer.
 
-The window is narrow at the slow corner. The 30 mA pad rises in about
-4.2 ns and falls in about 3.55 ns into 8 pF, so a rising bit against a
-falling out_clk starts 0.67 ns late. With 0.25 ns of setup uncertainty,
-0.28 ns is left for clock skew between the registers and the difference in
-their clock-to-output delays.
+The window is narrow at the slow corner. Into 8 pF the 30 mA pad rises in
+about 4.0 ns and falls in about 3.7 ns, and the 5% derate makes a late pad
+0.4 ns slower than an early one, so a rising bit against a falling out_clk
+starts 0.67 ns late (4.22 against 3.55 ns). With 0.25 ns of setup
+uncertainty, about 0.28 ns is left for clock skew between the registers and
+the difference in their clock-to-output delays. A buffer between the
+out_clk register and its pad, tried at the tree, made both setup and hold
+worse, since it changes the pad's input slew as well as its delay.
 
 These paths are judged with one corner loaded. With the slow and fast
 corners in one session the forwarded clock's latency mixes them and the
@@ -518,7 +521,10 @@ Global routing derates the vertical layers (Metal2 and Metal4) by 0.3, as
 at placement, and the horizontal layers (Metal3 and Metal5) by 0.15. Each
 bank channel carries the bank's read data out and its write data in, about
 300 straight wires through the 80 um between the halos, and at 0.3 the
-channel mouths overflowed.
+channel mouths overflowed. About 50 gcells stay overflowed by one to three
+tracks, mostly at the two ends of bank 2's channel, and detailed routing is
+allowed to take them over. The flow's incremental reroutes do not pass that
+allowance on, so the routing hook adds it to each of them.
 
 The seal ring and fill are added to the GDS by flow/scripts/seal_fill.py:
 the kit's seal ring cell at the die edge, Activ and GatPoly fill in tiles

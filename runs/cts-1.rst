@@ -75,8 +75,11 @@ hold buffers                 1,808        2,596                 2,596
 
 The flow's -0.462 ns on in_ready is again the two corners in one session.
 With one corner it meets at both. The output link now misses by 0.099 ns at
-the slow corner (out_data[3], data rising against out_clk falling). The
-pad's own rise and fall into 8 pF differ by 0.67 ns there, which leaves
-0.28 ns of the 1.2 ns window for clock skew and the registers. Hold has
-0.245 ns, so the window is off centre by about 0.17 ns and is judged again
-after routing.
+the slow corner (out_data[3], data rising against out_clk falling). A
+rising pad into 8 pF takes 4.22 ns late and a falling one 3.55 ns early
+(about 0.3 ns of rise against fall, and 0.4 ns of the 5% derate), which
+leaves 0.28 ns of the 1.2 ns window for clock skew and the registers. Hold
+has 0.245 ns. A buffer put between the out_clk register and its pad, tried
+on this database, made both worse (buf_1: setup -0.198, hold -0.333 ns;
+dlygate4sd1: -0.075 and -0.439 ns), because it changes the pad's input
+slew. The window is judged again after routing.

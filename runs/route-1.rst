@@ -56,3 +56,11 @@ The 58 overflowed gcells are handed to detailed routing
 138 slew and 103 capacitance misses and was rerouting incrementally for over
 15 minutes a step, so that pass is skipped and those misses go to repair on
 the routed database.
+
+The run with those settings then repaired antennas at global routing
+(GRT-0012: 419 violations; 336 jumpers on 267 nets, then 616 diodes). The
+reroute of the repaired nets had not ended 10 minutes after the diodes went
+in, when the run was stopped, so detailed routing has not started. Each of
+the flow's incremental reroutes on this design has taken 10 to 15 minutes
+while overflow remains, which points at clearing the last 58 gcells before
+routing rather than handing them on.

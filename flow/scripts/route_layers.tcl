@@ -7,3 +7,14 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.3
 set_global_routing_layer_adjustment Metal5 0.15
+
+# INCREMENTAL ROUTES
+# The flow's incremental reroutes after repair do not pass -allow_congestion, and they stop on the overflow that
+# the first route was allowed to leave (GRT-0116), so the flag is added to every incremental end.
+rename global_route stock_global_route
+proc global_route {args} {
+  if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+    lappend args -allow_congestion
+  }
+  stock_global_route {*}$args
+}

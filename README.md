@@ -50,6 +50,8 @@ Closed:
 - RTL of every unit at full size, LANES = 2, and the top-level testbench
   with eleven runs; coverage (90% bar) and mutants (26 of 30, 18 of 20 in
   control logic) are in the landing checks;
+- RTL freeze at commit 3278426, with the die (2,950 x 2,950 um) and the
+  core (2,229.60 x 2,226.42 um at 360.00, 362.88) fixed (runs/freeze.rst);
 - flow from synthesis through the clock tree to global routing, each stage
   rerun only when its inputs change; four balanced scan chains of 2,739
   flops, shifted through in simulation (scripts/scan_shift.py) in the
@@ -63,15 +65,15 @@ Open:
   (scripts/check_layout.py) and the slack table (flow/scripts/bank_slack.tcl)
   have run on the placed database only;
 - the output link misses its window by 0.099 ns at the slow corner after
-  the tree. The pad's rise and fall into 8 pF differ by 0.67 ns, which
-  leaves 0.28 ns of the window for skew;
+  the tree. A rising pad into 8 pF, derated late, takes 0.67 ns more than a
+  falling one derated early, which leaves 0.28 ns of the window for skew;
 - global routing ends with 58 overflowed gcells, which detailed routing is
   allowed to take over, and the repair with global routing parasitics is
-  skipped;
+  skipped; the antenna repair's reroute at global routing (616 diodes) had
+  not ended when the run was stopped (runs/route-1.rst);
 - mutant survivors: lane skip-pick priority, prefetch upgrade, dispatch
   rotation, a synchronizer stage without reset, two decoder completion
   terms;
-- RTL freeze is not declared.
 
 ## Building and testing
 
