@@ -8,11 +8,12 @@ SRAM banks and return each group's interaction list over a 32-bit DDR output
 link. The chip is built in IHP SG13G2 with OpenROAD-flow-scripts as one flat
 level, twe_chip, with its pad ring for a 100-lead QFN, at 118 MHz.
 
-![Placed layout](runs/place_gp.png)
+![Layout after the clock tree](runs/cts.png)
 
-Global placement of the full chip: 92 pads, the eight node-bank macros in
-four pairs in the south half, the two list-buffer macros in the north and
-the 350 um keep-out in the north-east corner (run place-lane-grant-record).
+The full chip after the clock tree and its repair (run cts-output-buffers):
+92 pads, the eight node-bank macros in four pairs in the south half with
+their register channels, the two list-buffer macros in the north, the lanes
+and crossbar between them, and the 350 um keep-out in the north-east corner.
 
 ## Targets and results
 
