@@ -66,7 +66,8 @@
    "+test=registers",
    "+test=link_phase",
    "+test=resets_core +phase_ps=6100 +rounds=6",
-   "+test=link_phase +phase_ps=8333 +rounds=6"
+   "+test=link_phase +phase_ps=8333 +rounds=6",
+   "+test=lanes"
   ]
  },
  "spec": "doc/plan.rst",

@@ -133,9 +133,13 @@ Packets take effect in the order sent, with these rules:
 - NOP and reserved headers take one beat each.
 - A GROUP while no tree is committed is answered with NO_TREE and is not
   walked. Otherwise it waits until a lane has a free walk slot.
+  Which lane takes it is free. A walk that meets no other request takes the
+  same number of cycles and bank reads on every lane.
 - A REG_READ is answered by a REG_READ status frame. It reads the register
   when the decoder reaches the packet, so a counter need not yet include the
   walks of earlier groups.
+- An answer that finds the list buffer full waits for room there. Packets
+  that give no answer (NOP, REG_WRITE) are still taken behind it.
 
 Output link
 -----------
@@ -256,6 +260,9 @@ Reset            Effect
 rst_n            Resets both domains and both dual-clock FIFOs. Asserted
                  asynchronously, released in each domain through its own
                  synchronizer. Must be low for at least 100 ns.
+                 In test mode the synchronizers are bypassed, and every
+                 register takes its reset value from rst_n with the clock
+                 stopped.
 CORE_RESET       Resets the core domain, except the FIFO pointers and the
                  decoder's resynchronization state. The core is held in reset
                  for at least 4 core cycles.

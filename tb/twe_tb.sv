@@ -74,6 +74,7 @@ module twe_tb;
   logic rst_n = 1'b0;
   logic test_mode = 1'b0;
   real  out_half = 10.0;
+  bit   clk_stopped = 0;                    // clk held low
 
   // In test mode the chip clocks its link domain from clk, so the bench's link side follows clk too.
   assign in_clk = test_mode ? clk : link_clk;
@@ -259,6 +260,7 @@ module twe_tb;
   int           host_taken = 0;
   int           stops_expected = 0;
   int           command_watches = 0;
+  int           core_resets_taken = 0;
   bit           hold_host = 0;
 
   assign stop_allowed = stops_expected > rx_stops;
@@ -291,15 +293,21 @@ module twe_tb;
   end
 
   // COMMAND WATCHES
+  realtime reset_fall = 0;
+
+  always @(negedge rst_n) reset_fall = $realtime;
+
   task automatic beat_taken(input int mark);
     case (mark)
       MARK_GROUP:
         if (first_group_cycle < 0)
           first_group_cycle = core_cycles;
-      MARK_CORE_RESET:
+      MARK_CORE_RESET: begin
+        core_resets_taken = core_resets_taken + 1;
         fork
           watch_core_reset();
         join_none
+      end
       MARK_LINK_RESET: begin
         stops_expected = stops_expected + 1;
         fork
@@ -316,11 +324,13 @@ module twe_tb;
   // The core is held in reset for 4 core cycles between two synchronizers, so in_ready stays low
   // for at least 4 link cycles from the second edge after the header.
   task automatic watch_core_reset();
+    realtime start;
+    start = $realtime;
     command_watches = command_watches + 1;
     repeat (2) @(posedge in_clk);
-    for (int i = 0; i < 4 && rst_n; i++) begin
+    for (int i = 0; i < 4 && rst_n && reset_fall < start; i++) begin
       #1;
-      if (in_ready && rst_n)
+      if (in_ready && rst_n && reset_fall < start)
         fail($sformatf("in_ready high %0d link cycles after a CORE_RESET header", i + 2));
       @(posedge in_clk);
     end
@@ -330,27 +340,25 @@ module twe_tb;
   task automatic watch_link_reset();
     int held_before;
     int cycles;
+    realtime start;
+    start = $realtime;
     command_watches = command_watches + 1;
     held_before = rx_stops_begun;
     repeat (2) @(posedge in_clk);
     cycles = 2;
-    while (rst_n && rx_stops_begun == held_before && cycles < 64) begin
+    while (rst_n && reset_fall < start && rx_stops_begun == held_before && cycles < 64) begin
       #1;
-      if (in_ready && rst_n)
+      if (in_ready && rst_n && reset_fall < start)
         fail($sformatf("in_ready high %0d link cycles after a LINK_RESET header, before out_clk stopped", cycles));
       @(posedge in_clk);
       cycles = cycles + 1;
     end
-    if (rst_n && rx_stops_begun == held_before)
+    if (rst_n && reset_fall < start && rx_stops_begun == held_before)
       fail("no out_clk stop within 64 link cycles of a LINK_RESET header");
     command_watches = command_watches - 1;
   endtask
 
   // RESET STATE OF THE PORTS
-  realtime reset_fall = 0;
-
-  always @(negedge rst_n) reset_fall = $realtime;
-
   always @(posedge in_clk) begin
     #0.5;
     if (!rst_n && $realtime - reset_fall > 20.0) begin
@@ -1216,6 +1224,27 @@ module twe_tb;
     join_none
   endtask
 
+  // rst_n pulse with clk held low throughout, then clk started again. Only for test mode, where the
+  // reset synchronizers are bypassed, so no register may need a clock edge to reach its reset value.
+  task automatic chip_reset_stopped(input real length_ns);
+    clk_stopped = 1;
+    wait (!clk);
+    #(period_ns);
+    rst_n = 1'b0;
+    hold_host = 1;
+    board.flush_beats();
+    board.forget_all();
+    #(length_ns);
+    rst_n = 1'b1;
+    #(period_ns);
+    hold_host = 0;
+    refresh_front();
+    clk_stopped = 0;
+    fork
+      watch_release();
+    join_none
+  endtask
+
   task automatic watch_release();
     int cycles;
     bit toggled;
@@ -1552,6 +1581,32 @@ module twe_tb;
     end
     ready_mode = READY_HIGH;
     check_counters();
+
+    // In test mode rst_n comes with the clock stopped, once in each cycle of a core reset
+    // handshake. The levels between the domains are high then, and every synchronizer stage must
+    // take its reset value from rst_n alone.
+    chip_reset(100.0, 1'b1);
+    board.after_chip_reset();
+    wait_quiet();
+    for (int cycle = 0; cycle < 16; cycle++) begin
+      int taken;
+      board.random_traffic(2 + random_below(4));
+      board.send_group(BOX_ALL, board.next_tag());
+      wait_sent();
+      taken = core_resets_taken;
+      board.send_core_reset();
+      while (core_resets_taken == taken && rst_n)
+        @(posedge clk);
+      repeat (cycle)
+        @(posedge clk);
+      #(period_ns / 4.0);
+      chip_reset_stopped(100.0);
+      board.after_chip_reset();
+      wait_quiet(100.0);
+    end
+    chip_reset(100.0);
+    read_id();
+    board.check_reset_values();
   endtask
 
   // EDGE CASES
@@ -1643,6 +1698,8 @@ module twe_tb;
   // BACK-PRESSURE
 
   task automatic run_backpressure();
+    int first;
+    int waited;
     board.load_case("small");
     start_chip();
     skid_limit = 4;
@@ -1662,6 +1719,14 @@ module twe_tb;
     wait_ready_low(200, 40000);
     ready_mode = READY_HIGH;
     wait_quiet();
+
+    // refused groups alone fill the list buffer, and each one is still answered and counted
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 300; i++)
+      board.send_group(board.random_box(), board.next_tag());
+    wait_ready_low(200, 40000);
+    ready_mode = READY_HIGH;
+    check_counters();
 
     board.send_case_tree();
     ready_mode = READY_LOW;
@@ -1683,6 +1748,37 @@ module twe_tb;
     board.send_frames_beyond(400);
     wait_ready_low(100, 40000);
     ready_mode = READY_HIGH;
+    wait_quiet();
+    check_counters();
+
+    // With the list buffer full and walks stalled in every slot, an answer waits for room. Packets
+    // that give no answer are still taken behind it, so in_ready stays high through them.
+    board.send_random_tree(800, 16'hA000);
+    wait_quiet();
+    ready_mode = READY_LOW;
+    first = expected_frames.size();
+    for (int i = 0; i < 6 * lanes; i++)
+      board.send_group(BOX_ALL, board.next_tag());
+    if (expected_frames.size() - first < 256 + 12 * lanes + 64)
+      fail($sformatf("bench: %0d frames do not fill the list buffer", expected_frames.size() - first));
+    wait_sent();
+    wait_link(8000);
+    board.check_reg(REG_SCRATCH, scratch_value);
+    for (int i = 0; i < 48; i++) begin
+      board.send_nop();
+      if (i % 8 == 3)
+        board.send_reg_write(REG_SCRATCH, random32());
+    end
+    waited = 0;
+    while (beat_queue.size() > 0 && waited < 2000) begin
+      @(posedge in_clk);
+      waited = waited + 1;
+    end
+    if (beat_queue.size() > 0)
+      fail($sformatf("%0d beats of NOP and REG_WRITE packets not taken behind an answer that waits for room",
+                     beat_queue.size()));
+    ready_mode = READY_HIGH;
+    board.check_reg(REG_SCRATCH, scratch_value);
     wait_quiet();
     check_counters();
     if (host_skid_most != 4)
@@ -1842,6 +1938,49 @@ module twe_tb;
       fail("no link reset came while a frame was half sent");
   endtask
 
+  // LANES ALIKE
+  // A walk alone on the chip meets no other request, so its time from start to end follows from the
+  // fixed pipeline and must not depend on the lane that runs it. BUSY_CYCLES and the monitors are
+  // compared over the lanes for each group, with prefetch on and off.
+  task automatic run_lanes();
+    logic [31:0] busy [0:2];
+    logic [31:0] loop [0:2];
+    logic [31:0] latency [0:2];
+    logic [191:0] box;
+    start_chip();
+    skid_limit = 4;
+    for (int round = 0; round < (rounds > 0 ? rounds : 3); round++) begin
+      if (round == 0) begin
+        board.load_case("small");
+        board.send_case_tree();
+      end else begin
+        board.send_random_tree(64 + random_below(200), 16'h9000 + 16'(random_below(16'h2000)),
+                               round == 1 ? 32 : 10 + 4 * round);
+      end
+      for (int group = 0; group < 8; group++) begin
+        logic [3:0] prefetch;
+        box = group == 0 ? BOX_ALL : round == 0 ? case_groups[random_below(case_group_count)] : board.random_box();
+        prefetch = group % 4 == 3 ? 4'h0 : 4'h8;
+        for (int lane = 0; lane < lanes; lane++) begin
+          board.send_reg_write(REG_CTRL, {28'h0, prefetch | 4'(1 << lane)});
+          board.send_reg_write(REG_CLEAR, 32'h3);
+          board.send_group(box, board.next_tag());
+          wait_quiet();
+          read_reg(REG_BUSY_CYCLES, busy[lane]);
+          read_reg(REG_LOOP, loop[lane]);
+          read_reg(8'(REG_BANK_LAT + group % 4), latency[lane]);
+        end
+        for (int lane = 1; lane < lanes; lane++)
+          if (busy[lane] != busy[0] || loop[lane] != loop[0] || latency[lane] != latency[0])
+            fail($sformatf("walk %0d of round %0d, prefetch %0d: lane %0d gives BUSY_CYCLES %0d, LOOP %08h, BANK_LAT %08h, lane 0 gives %0d, %08h, %08h",
+                           group, round, prefetch[3], lane, busy[lane], loop[lane], latency[lane], busy[0], loop[0],
+                           latency[0]));
+      end
+    end
+    board.send_reg_write(REG_CTRL, {28'h0, 4'(8 | ((1 << lanes) - 1))});
+    check_counters();
+  endtask
+
   // MAIN
   initial begin
     test_name = "workload";
@@ -1861,7 +2000,7 @@ module twe_tb;
     fork
       forever begin
         #(period_ns / 2.0);
-        clk = !clk;
+        clk = !clk && !clk_stopped;
       end
       begin
         #(real'(phase_ps % 10000) / 1000.0);
@@ -1889,6 +2028,7 @@ module twe_tb;
       "backpressure":  run_backpressure();
       "registers":     run_registers();
       "link_phase":    run_link_phase();
+      "lanes":         run_lanes();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
