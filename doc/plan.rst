@@ -504,7 +504,10 @@ placement        fixed registers at pads and macros, scan stitching, regions,
                  region cells fixed after legalization
 clock tree       output link registers, capture branch, repair at the slow
                  and fast corners
-routing          global routing capacity, antenna repair, fill cells
+routing          global routing capacity, antenna repair after detailed
+                 routing, fill cells
+ECO              extraction, out_clk clock delay, electrical and timing
+                 repair, placement and routing of what changed
 finish           extraction, GDS, then the seal ring and fill
 ================ ============================================================
 
@@ -525,6 +528,19 @@ channel mouths overflowed. About 50 gcells stay overflowed by one to three
 tracks, mostly at the two ends of bank 2's channel, and detailed routing is
 allowed to take them over. The flow's incremental reroutes do not pass that
 allowance on, so the routing hook adds it to each of them.
+
+Antennas are repaired after detailed routing, not at global routing. Each
+round of the global-route repair ends in an incremental global route, and
+with the last overflow in place one such reroute ran for over 35 minutes
+after 616 diodes. After detailed routing the diodes go on the violating
+nets and only those nets are routed again.
+
+The ECO stage works on the routed, filled database. Extraction runs in a
+session of its own, because it drops the router's patches from the
+database it runs on. The ECO session reads that SPEF, removes the fill,
+makes its changes, legalizes only new and resized cells (every other cell
+is locked), strips the wires of every net whose cells changed or moved,
+routes those nets globally and in detail, and fills again.
 
 The seal ring and fill are added to the GDS by flow/scripts/seal_fill.py:
 the kit's seal ring cell at the die edge, Activ and GatPoly fill in tiles

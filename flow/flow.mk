@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	OBJECTS_DIR=$(abspath $(FLOW_WORK))/objects \
 	NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: synth floorplan place place-report place-all cts grt route final gds sealed flow-clean
+.PHONY: synth floorplan place place-report place-all cts grt route eco final gds sealed flow-clean
 
 # STAGE KEYS
 # A stage runs again when the content of its inputs changes, never on their dates alone, so a checkout laid
@@ -35,7 +35,8 @@ KEY_PLACE := $(call stage_key,$(KEY_PLACE_GP),flow/scripts/region_groups.tcl flo
 KEY_CTS := $(call stage_key,$(KEY_PLACE),flow/settings/cts.mk flow/scripts/pre_cts.tcl \
 	flow/scripts/cts_repair.tcl)
 KEY_ROUTE := $(call stage_key,$(KEY_CTS),flow/settings/route.mk flow/scripts/route_layers.tcl)
-KEY_FINISH := $(call stage_key,$(KEY_ROUTE),flow/settings/finish.mk)
+KEY_ECO := $(call stage_key,$(KEY_ROUTE),flow/settings/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco.tcl)
+KEY_FINISH := $(call stage_key,$(KEY_ECO),flow/settings/finish.mk)
 KEY_SEALED := $(call stage_key,$(KEY_FINISH),flow/scripts/seal_fill.py)
 STAGE = flow/stage.sh
 
@@ -67,8 +68,19 @@ route: grt
 	$(STAGE) route $(KEY_ROUTE) $(FLOW_RESULTS)/5_route.odb \
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-final: route
-	$(STAGE) final $(KEY_FINISH) $(FLOW_RESULTS)/6_final.gds $(ORFS) do-finish do-gds
+# The ECO stage extracts the routed database in a session of its own, then changes, places and reroutes what
+# its script names (flow/scripts/eco.tcl).
+eco: route
+	$(STAGE) eco $(KEY_ECO) $(FLOW_RESULTS)/5_5_eco.odb bash -c 'set -e; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco'
+
+# The finish starts from the ECO's database in place of the flow's density fill, which this platform leaves out.
+final: eco
+	$(STAGE) final $(KEY_FINISH) $(FLOW_RESULTS)/6_final.gds bash -c 'set -e; \
+	  cp $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/6_1_fill.odb; \
+	  cp $(FLOW_RESULTS)/5_5_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc; \
+	  $(ORFS) do-6_final.sdc do-6_report elapsed do-gds'
 
 sealed: final
 	$(STAGE) sealed $(KEY_SEALED) $(SEALED_GDS) \

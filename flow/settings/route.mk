@@ -9,3 +9,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # 15 minutes a step at this size. Setup and hold were repaired after the tree, so this pass is skipped, and the
 # remaining slew and capacitance misses go to the repair on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+# ANTENNAS
+# The flow's antenna repair at global routing ends each of its rounds with an incremental global route, and
+# with the last overflow at the bank 2 channel that reroute ran for over 35 minutes after 616 diodes. The repair
+# is therefore left to the detailed routing stage (MAX_REPAIR_ANTENNAS_ITER_DRT, five rounds), which inserts
+# diodes on the violating nets of the routed wires and routes only what changed.
+export SKIP_ANTENNA_REPAIR = 1
