@@ -1,10 +1,14 @@
 include = "signoff/twe_chip.limits.toml"
 design = "design.json"
 
+# The flow's work folder; another one is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/1_2_yosys.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_sealed.gds"
+synth = "$flow/results/1_2_yosys.v"
+odb = "$flow/results/6_final.odb"
+gds = "$flow/results/6_sealed.gds"
 
 # CORNERS
 [[corner]]
