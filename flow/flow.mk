@@ -64,9 +64,12 @@ cts: place-all
 grt: cts
 	$(STAGE) grt $(KEY_ROUTE) $(FLOW_RESULTS)/5_1_grt.odb $(ORFS) do-5_1_grt
 
+# The fill cells go in at the ECO stage, after the overlaps left at the tree are cleared.
 route: grt
-	$(STAGE) route $(KEY_ROUTE) $(FLOW_RESULTS)/5_route.odb \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE) route $(KEY_ROUTE) $(FLOW_RESULTS)/5_route.odb bash -c 'set -e; \
+	  $(ORFS) do-5_2_route; \
+	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_route.odb; \
+	  cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc'
 
 # The ECO stage extracts the routed database in a session of its own, then changes, places and reroutes what
 # its script names (flow/scripts/eco.tcl).
