@@ -48,6 +48,29 @@ reason = "the input capture and in_ready registers run on a short branch of the 
 name = ["u_pad_in_ready/pad", "u_pad_out_clk/pad", "u_pad_out_valid/pad", "g_out_data*.u_pad/pad", "g_scan*.u_pad_out/pad"]
 reason = "the board's 8 pF lies above the output pads' Liberty capacitance limit of 2.6 pF, while their delay tables reach 30 pF"
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_decoder.core_reset_ack", "u_core.u_in_fifo.read_gray", "u_core.u_in_fifo.read_pointer[4]", "u_core.u_in_fifo.write_gray", "u_core.u_in_fifo.write_pointer[4]", "u_core.u_in_link.core_reset_req", "u_core.u_list_buffer.release_frame[8]", "u_core.u_list_buffer.release_gray", "u_core.u_list_buffer.write_frame[8]", "u_core.u_list_buffer.write_gray"]
+reason = "Gray-coded pointers of the input FIFO and the list buffer, whose top bit is one register with the binary count's after synthesis merges the two, and the core reset request and acknowledge levels; each bit goes through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_in_fifo.entries"]
+reason = "input FIFO words, written on the link clock and read on the core clock only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the chip reset is asserted asynchronously and released in each domain through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_out_link.ready_sample"]
+to = ["scan_out"]
+reason = "scan_out carries the last flop of a scan chain; in functional mode nothing reads it, and in shift mode the chain is timed on clk_scan"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
