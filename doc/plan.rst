@@ -505,9 +505,10 @@ placement        fixed registers at pads and macros, scan stitching, regions,
 clock tree       output link registers, capture branch, repair at the slow
                  and fast corners
 routing          global routing capacity, antenna repair after detailed
-                 routing, fill cells
-ECO              extraction, out_clk clock delay, electrical and timing
-                 repair, placement and routing of what changed
+                 routing
+ECO              extraction, out_clk clock delay, electrical and hold
+                 repair, overlaps and names, placement and routing of
+                 what changed, fill cells
 finish           extraction, GDS, then the seal ring and fill
 ================ ============================================================
 
@@ -540,7 +541,10 @@ session of its own, because it drops the router's patches from the
 database it runs on. The ECO session reads that SPEF, removes the fill,
 makes its changes, legalizes only new and resized cells (every other cell
 is locked), strips the wires of every net whose cells changed or moved,
-routes those nets globally and in detail, and fills again.
+routes those nets globally and in detail, and places the fill cells. It
+also frees the fixed registers that overlap a neighbour after their
+resizing at the tree, and renames the buffers beside the output registers,
+whose bracketed names a SPEF reader takes for bus indices.
 
 The seal ring and fill are added to the GDS by flow/scripts/seal_fill.py:
 the kit's seal ring cell at the die edge, Activ and GatPoly fill in tiles

@@ -79,6 +79,16 @@ if {[env_var_exists_and_non_empty ECO_OUT_CLK_DELAY_CELL]} {
   puts "ECO: $::env(ECO_OUT_CLK_DELAY_CELL) in front of $pin_name"
 }
 
+# NAMES
+# The buffers beside the output registers were named after their port, brackets and all, and a SPEF reader then
+# takes the bracket for a bus index and leaves 56 nets around them without parasitics. They are renamed.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {*\[*} $name] && [string match *_fanout $name]} {
+    $inst rename [string map {\\ {} [ _ ] _} $name]
+  }
+}
+
 # ELECTRICAL
 # Slew, capacitance and fanout with the routed parasitics. The pads' own board load is Liberty-exempt in sign-off
 # ([[timing.macro_pin]]) and no cell can be put on a pad's output, so the pads are kept out.

@@ -8,38 +8,39 @@ SRAM banks and return each group's interaction list over a 32-bit DDR output
 link. The chip is built in IHP SG13G2 with OpenROAD-flow-scripts as one flat
 level, twe_chip, with its pad ring for a 100-lead QFN, at 118 MHz.
 
-![Layout after the clock tree](runs/cts.png)
+![Layout after detailed routing](runs/route.png)
 
-The full chip after the clock tree and its repair (run cts-output-buffers):
-92 pads, the eight node-bank macros in four pairs in the south half with
-their register channels, the two list-buffer macros in the north, the lanes
-and crossbar between them, and the 350 um keep-out in the north-east corner.
+The full chip after detailed routing (run route-detailed, cells shown,
+wires hidden): 92 pads, the eight node-bank macros in four pairs in the
+south half with their register channels, the two list-buffer macros in the
+north, the lanes and crossbar between them, and the 350 um keep-out in the
+north-east corner.
 
 ## Targets and results
 
 Bench figures are from `signoff run signoff/twe_chip.toml --only
-lock,design,bench` on commit a5a621b. Clock tree figures are from run
-cts-output-buffers (commit dd2b6b5): the flow's two-corner repair, then
-`make port-report` with one corner loaded and placement parasitics. The
-chip is not signed off: routing, the sealed GDS and the full sign-off run
-are not finished (see Status).
+lock,design,bench` on commit a5a621b. Routed figures are from run
+signoff-1, the first full `signoff run` on the routed, sealed GDS (commit
+f5e6575 for the flow, run on the database of route-detailed before its ECO
+stage; runs/signoff-1.rst). The chip is not signed off: the run ends SIGNOFF
+FAIL, and every miss is listed in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | every core and link path met after the tree; only in_ready reads -0.462 ns in the two-corner flow session | cts-output-buffers |
-| in_ready, 4 ns board delay into 8 pF | met at the link clock | +0.063 ns slow, +3.268 ns fast (one corner each) | cts-output-buffers |
-| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | slow: setup -0.099 ns (out_data[3]), hold +0.245 ns; fast: setup +0.241 ns, hold met | cts-output-buffers |
-| Input link window, 3.0 ns before to 1.5 ns after | met | setup +1.77 ns, hold +1.02 ns at the slow corner | cts-output-registers |
-| Hold, fast corner | >= 0 with 50 ps uncertainty | +0.048 ns after 2,596 hold buffers (flow, 50 ps margin) | cts-output-buffers |
-| Bank request and return slack, each bank | positive at one latency, routed | not yet routed; at global placement (ideal clocks, unrepaired) request -0.26 to -3.75 ns, return +2.85 to +4.02 ns | bank_slack.tcl on place-eb50f9e |
+| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | -5.27 ns, 711 of 22,777 endpoints (lane 1 test unit spread into bank 2's channel) | signoff-1 |
+| in_ready, 4 ns board delay into 8 pF | met at the link clock | -0.483 ns at slow (extracted, one corner) | route-detailed |
+| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | setup -1.353 ns slow, -0.506 ns fast; hold -0.077 ns slow; out_data[3] clocked 1.24 ns after the mean | signoff-1 |
+| Input link window, 3.0 ns before to 1.5 ns after | met | setup +1.77 ns, hold +1.02 ns at the slow corner, after the tree | cts-output-registers |
+| Hold, fast corner | >= 0 with 50 ps uncertainty | -0.563 ns, 46 endpoints (output link scan path) | signoff-1 |
+| Bank request and return slack, each bank | positive at one latency, routed | not yet on a routed design; at global placement request -0.26 to -3.75 ns, return +2.85 to +4.02 ns | bank_slack.tcl on place-eb50f9e |
 | Bank read latency | at most 4 cycles, same for every bank | 4 in every bank | bench test=workload |
 | Skip loop | at most 7 cycles | 7 | bench test=workload |
 | Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | bench test=workload |
-| Core utilization | 52% at the outline | 52.97% at global placement (55,284 cells and 10 macros over 4.868 mm2) | cts-output-buffers |
+| Core utilization | 52% at the outline | 52.97% at global placement; 58% after routing with fill excluded and 1,425 antenna diodes | cts-output-buffers, route-detailed |
 | Cells | about 30,000 | 35,380 flat count with two lanes; 72,279 after the tree with scan, repair and 2,596 hold buffers | synthesis-lanes-3, cts-output-buffers |
-| Global routing overflow | none | 58 gcells (1,321 with the flat derating) | route-channels |
-| Static IR drop | at most 3% per rail | not run | |
-| DRC, LVS, sealed and filled GDS | clean | not run | |
+| Routing | no overflow, no marker | 58 gcells at global routing; 0 router markers and 0 antenna nets after five antenna rounds | route-detailed |
+| Static IR drop | at most 3% per rail | not measured: the power run stopped on the SPEF names of 30 buffers | signoff-1 |
+| DRC, LVS, sealed and filled GDS | clean | sealed, filled GDS built; DRC and LVS as in runs/signoff-1.rst | signoff-1 |
 
 ## Status
 
@@ -50,32 +51,41 @@ Closed:
 - bit-exact reference model, cycle model and the generated test cases;
 - RTL of every unit at full size, LANES = 2, and the top-level testbench
   with twelve runs; coverage (90% bar) and mutants (28 of 30, 20 of 20 in
-  control logic) are in the landing checks;
+  control logic) are in the landing checks; gate-level simulation passes
+  every run on the synthesized and the final netlist (signoff-1);
 - RTL freeze at commit 3278426, with the die (2,950 x 2,950 um) and the
   core (2,229.60 x 2,226.42 um at 360.00, 362.88) fixed (runs/freeze.rst);
-- flow from synthesis through the clock tree to global routing, each stage
-  rerun only when its inputs change; four balanced scan chains of 2,739
-  flops, shifted through in simulation (scripts/scan_shift.py) in the
-  landing checks on the placed netlist.
+- the flow from synthesis to a routed, sealed and filled GDS, each stage
+  rerun only when its inputs change; detailed routing with 0 markers and 0
+  antenna violations (runs/route-2.rst); four balanced scan chains of
+  2,739 flops, shifted through in simulation in the landing checks;
+- clock-domain crossings listed with their schemes (crossings 6 of 6).
 
-Open:
-- detailed routing, the GDS with seal ring and fill, the full
-  `signoff run` in both modes, IR drop, current density, TM2.bR and the
-  per-bank slack table on the routed design have not completed. The seal
-  ring and fill script (flow/scripts/seal_fill.py), the layout checks
-  (scripts/check_layout.py) and the slack table (flow/scripts/bank_slack.tcl)
-  have run on the placed database only;
-- the output link misses its window by 0.099 ns at the slow corner after
-  the tree. A rising pad into 8 pF, derated late, takes 0.67 ns more than a
-  falling one derated early, which leaves 0.28 ns of the window for skew;
-- global routing ends with 58 overflowed gcells, which detailed routing is
-  allowed to take over, and the repair with global routing parasitics is
-  skipped; the antenna repair's reroute at global routing (616 diodes) had
-  not ended when the run was stopped (runs/route-1.rst);
+Open (signoff/pending holds each with its figure):
+- timing at the slow corner: lane 1's test unit is spread into bank 2's
+  register channel, and its long nets miss setup by up to 5.27 ns. The
+  placement must keep the lanes out of the bank channels;
+- the output link: one output register is clocked 1.24 ns after the mean
+  of the 34, which sets the output window misses and a hold miss on the
+  scan path between two output registers. The plan's window budget leaves
+  0.28 ns for skew, so those registers need one balanced branch;
+- slew, capacitance and fanout misses on those nets and on nets loaded by
+  antenna diodes; the ECO stage (flow/scripts/eco.tcl) repairs them, but
+  its database was not finished and judged in this session;
+- two pairs of output and in_ready registers overlap after their resizing
+  at the tree, and 30 buffer names break SPEF annotation, which stopped the
+  power and IR-drop checks; both are handled by the ECO stage, not yet
+  judged;
+- shift mode: hold into synchronizer first stages (-2.03 ns) and recovery
+  from rst_n (-0.447 ns), not repaired by the flow;
+- the 66 signal ports stand on the bond pads' TopMetal2, which the locked
+  top routing layer (Metal5) counts;
+- the project's own layout checks (scripts/check_layout.py) and the
+  per-bank slack table have not run on the routed layout;
 - mutant survivors: dispatch rotation (lane 0 first) and the prefetch
   upgrade's timing. Both change only choices that the interface note leaves
   free (which lane takes a group, the order of contending requests), and
-  neither changes a list or a counter, so no test at the ports can fix them;
+  neither changes a list or a counter, so no test at the ports can fix them.
 
 ## Building and testing
 
@@ -91,7 +101,7 @@ netlist's chains, and closes with a line of passed and failed steps.
 |---|---|
 | `make bench` | sign-off function checks on the RTL |
 | `make place` | synthesis, floorplan, pad ring, power grid and global placement |
-| `make cts`, `make route`, `make sealed` | the flow to the tree, to the routed database, to the sealed and filled GDS |
+| `make cts`, `make route`, `make eco`, `make sealed` | the flow to the tree, to the routed database, through the ECO stage, to the sealed and filled GDS |
 | `make port-report STAGE=4_cts CORNER=SLOW` | port timing of a saved stage with one corner loaded |
 | `make bank-slack` | per-bank request and return slack on the routed database |
 | `make views` | hand-off views: GDS, netlist, SPEF, LEF, Liberty per corner, SDC |
