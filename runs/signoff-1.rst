@@ -68,6 +68,12 @@ Each miss is in signoff/pending with its figure.
 Not judged in this run
 ----------------------
 
+DRC and LVS had not finished when the session stopped, 55 minutes into the
+run. Of the DRC decks, the kit's maximum rule set had ended with no error
+(``Number of DRC errors for maximum rule set: 0``, 1,051 s); the main deck,
+the density deck and the LVS extraction were still running. The verdict
+line was therefore never printed.
+
 The ECO stage (out_clk clock delay, slew and capacitance repair, hold
 repair, overlaps, names) had placed its changes and was routing them when
 the session ended; its database has no finish, GDS or sign-off yet.
