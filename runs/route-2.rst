@@ -60,7 +60,7 @@ overlapping registers, legalises them and places the fill. Its first run
 found 131 slew, 126 capacitance and 120 fanout misses and 187 hold
 endpoints with the routed parasitics (both corners in one session), and
 added 329 buffers, 184 hold buffers and 43 resized cells, 556 cells and
-1,001 nets to route again. That run was still in detailed routing at the end
+1,001 nets to route again. That run was stopped in detailed routing near the end
 of the session, at its eleventh pass with 375 markers: its first pass had
 19,351, so the rerouted nets met the existing wires far more than their
 number suggests, and an ECO route of this size costs about as much as an
