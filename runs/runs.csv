@@ -13,4 +13,4 @@ cts-output-buffers,clock tree,-6.955,,-1.978,-0.462,-0.5,,,not run,72279,1.387,o
 route-flat,global route,,,,,,1321,,not run,,,flat 0.3 derating: channel mouths of banks 0 and 2 overflow
 route-channels,global route,,,,,,58,,not run,,,horizontal layers derated 0.15
 route-detailed,detailed route (8 threads),-4.250,,,,,58,,0 router markers; 0 antenna nets after five rounds (1425 diodes),,,slow corner alone on extracted parasitics before the ECO: lane 1 test unit spread into the bank 2 channel; output link -1.205; in_ready -0.483
-signoff-1,sign-off (full run; 8 cores),-5.268,-438.6,-0.563,,,58,,DRC and LVS: see runs/signoff-1.rst,,,database of route-detailed without the ECO stage; fails: placement overlaps; SPEF names (parasitics; power; ir); electrical; slack; clocks; routing top layer
+signoff-1,sign-off (full run; 8 cores),-5.268,-438.6,-0.563,,,58,,LVS 26 of 26; DRC unfinished at the stop,,,database of route-detailed without the ECO stage; fails: placement overlaps; SPEF names (parasitics; power; ir); electrical; slack; clocks; routing top layer

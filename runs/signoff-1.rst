@@ -14,6 +14,7 @@ What passed
 
 lock, design, bench (16 items), coverage, size, structure, equiv, grid (11),
 antenna, macros (11), corners (12), constrained (19), exceptions, sdc (23),
+rtl, mutants, lvs (26),
 gatesim (24 items: every bench run on the synthesized and the final
 netlist, including the new lane, stopped-clock reset and full list buffer
 tests). Crossings failed in this run for want of [[crossing]] entries;
@@ -68,11 +69,11 @@ Each miss is in signoff/pending with its figure.
 Not judged in this run
 ----------------------
 
-DRC and LVS had not finished when the session stopped, 55 minutes into the
-run. Of the DRC decks, the kit's maximum rule set had ended with no error
-(``Number of DRC errors for maximum rule set: 0``, 1,051 s); the main deck,
-the density deck and the LVS extraction were still running. The verdict
-line was therefore never printed.
+LVS passed, 26 of 26 items (3,350 s into the run). DRC had not finished
+when the session stopped, 66 minutes into the run. Of its decks, the kit's
+maximum rule set had ended with no error (``Number of DRC errors for
+maximum rule set: 0``, 1,051 s); the main deck and the density deck were
+still running. The verdict line was therefore never printed.
 
 The ECO stage (out_clk clock delay, slew and capacitance repair, hold
 repair, overlaps, names) had placed its changes and was routing them when

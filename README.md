@@ -23,8 +23,8 @@ lock,design,bench` on commit a5a621b. Routed figures are from run
 signoff-1, the first full `signoff run` on the routed, sealed GDS (commit
 f5e6575 for the flow, run on the database of route-detailed before its ECO
 stage; runs/signoff-1.rst). The chip is not signed off: the run ends SIGNOFF
-FAIL, every miss is listed in signoff/pending, and its DRC and LVS had not
-finished when the session stopped.
+FAIL, every miss is listed in signoff/pending, LVS passes, and its DRC had
+not finished when the session stopped.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,7 +41,7 @@ finished when the session stopped.
 | Cells | about 30,000 | 35,380 flat count with two lanes; 72,279 after the tree with scan, repair and 2,596 hold buffers | synthesis-lanes-3, cts-output-buffers |
 | Routing | no overflow, no marker | 58 gcells at global routing; 0 router markers and 0 antenna nets after five antenna rounds | route-detailed |
 | Static IR drop | at most 3% per rail | not measured: the power run stopped on the SPEF names of 30 buffers | signoff-1 |
-| DRC, LVS, sealed and filled GDS | clean | sealed, filled GDS built; the kit deck's maximum rule set found 0 errors, but the main DRC deck and the LVS extraction had not finished when the session stopped | signoff-1 |
+| DRC, LVS, sealed and filled GDS | clean | sealed, filled GDS built; LVS passes (26 of 26); the DRC deck's maximum rule set found 0 errors, but the main and density decks had not finished when the session stopped | signoff-1 |
 
 ## Status
 
@@ -81,7 +81,7 @@ Open (signoff/pending holds each with its figure):
   from rst_n (-0.447 ns), not repaired by the flow;
 - the 66 signal ports stand on the bond pads' TopMetal2, which the locked
   top routing layer (Metal5) counts;
-- DRC and LVS of the sealed GDS did not finish within the session, and
+- DRC of the sealed GDS did not finish within the session (LVS passes), and
   the project's own layout checks (scripts/check_layout.py) and the
   per-bank slack table have not run on the routed layout;
 - mutant survivors: dispatch rotation (lane 0 first) and the prefetch
