@@ -313,18 +313,26 @@ y.
   channel opens onto the crossbar column.
 - Banks 1 and 3 sit on the bottom edge of the core (y 362.88 to 845.70) and
   banks 0 and 2 above them (885.78 to 1,368.60), one 40 um halo apart. The
-  west pairs span x 360.42 to 1,144.90 and the east pairs 1,804.74 to
-  2,589.22, which leaves a crossbar column 659.8 um wide between the macros
-  and 579.8 um between their halos.
-- The list buffer pair sits against the top edge in the middle of the core
-  (x 1,132.40 to 1,817.89), the low half at y 2,049.60 and the high half at
-  2,369.22, with a 99.85 um channel between them.
+  west pairs span x 360.42 to 1,144.90 and the east pairs 1,745.22 to
+  2,529.70, which leaves a crossbar column 600.3 um wide between the macros
+  and 520.3 um between their halos.
+- The list buffer pair sits in the middle of the core (x 1,132.40 to
+  1,817.89), the low half at y 1,989.54 and the high half at 2,309.16, with a
+  99.85 um channel between them.
+- The east pairs and the list buffer stand 60 um back from the core edge that
+  faces the output link pads. With a 10 um halo on that side, a strip of
+  50 um (13 rows) along the east and north edges holds the output registers,
+  their clock buffers and the wires along the edge. When the macros stood
+  flush with the edge, nine output registers went into the bank channel ends
+  and their clock reached them through the channels, so that one routed
+  branch of the link tree was 4.25 mm long and out_data[3] was clocked
+  1.24 ns late.
 - Halos are hard placement blockages of 10 um on the pin side and 40 um on
   the others. A channel therefore keeps 80 um, 21 rows, for the bank request
   and data registers, tie cells, repeaters and hold buffers.
 - The lanes, the crossbar and the rest of the logic fill the crossbar column
-  and the band of about 600 um between the bank halos (y 1,408.6) and the
-  list buffer halos (y 2,009.6).
+  and the band of about 540 um between the bank halos (y 1,408.6) and the
+  list buffer halos (y 1,949.5).
 
 Registers at pads and macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -340,9 +348,7 @@ fixed while the rest is placed around them:
   row beyond its macro's pin-side halo, under its own read data pin.
 - Each of the 34 output link registers (out_clk, out_valid and
   out_data[31:0]) takes the free site nearest its pad within 100 um of the
-  core edge. Where a macro stands flush with the edge (bank 3, bank 2 and
-  the list buffer's high half), the register sits in the bank channel or at
-  the end of the macro, up to about 110 um from its pad.
+  core edge, in the output register strip, level with its pad.
 
 From the resize step on, the groups are freed and held in placement
 regions: an 80 um square at the in_clk pad, two rows along each pin edge
@@ -352,6 +358,23 @@ cells are fixed where they stand, because the placement improver that runs
 next ignores regions. Regions are not declared for global placement itself,
 because it counts every macro and blockage of the core against a region's
 area and diverges (GPL-0304).
+
+Lanes
+~~~~~
+
+Both lanes read every bank and feed every bank request register, so the
+netlist does not tell them apart, and the placer's initial placement pulled
+both into the middle of the bank block. In the first placements they lay
+interleaved in the crossbar column, with lane 1 spread over 1.2 mm, and its
+test stages gave the routed design its worst setup paths.
+
+Each lane therefore starts spread over the band above its own half of the
+bank block (lane 0 west of the column's centre line, lane 1 east), and its
+list writer beside the list buffer on the same side. The project's own global
+placement step (flow/scripts/global_place.tcl) runs the placer from these
+positions without its initial placement, and each lane stays in one piece on
+its side. Regions cannot hold the lanes, since the placer counts every macro
+of the core against a region's area and diverges (GPL-0305).
 
 Power grid
 ----------

@@ -23,14 +23,15 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # STAGE KEYS
 # A stage runs again when the content of its inputs changes, never on their dates alone, so a checkout laid
 # anew keeps its results. Each key hashes the stage's settings and hook scripts with the key of the stage
-# before it. The stages call the flow's do- targets, which skip its own date checks.
+# before it. The flow reads only the functional constraints, so the shift mode's file is no input. The stages
+# call the flow's do- targets, which skip its own date checks.
 stage_key = $(shell (echo $(1); cat $(2) 2>/dev/null) | sha1sum | cut -c1-16)
-KEY_SYNTH := $(call stage_key,synth,flow/config.mk flow/settings/synth.mk rtl/*.sv flow/sdc/*.sdc)
+KEY_SYNTH := $(call stage_key,synth,flow/config.mk flow/settings/synth.mk rtl/*.sv flow/sdc/flow.sdc flow/sdc/func.sdc)
 KEY_FLOORPLAN := $(call stage_key,$(KEY_SYNTH),flow/settings/floorplan.mk flow/pads.csv \
 	flow/scripts/keep_clock_cells.tcl flow/scripts/pads.tcl flow/scripts/tracks.tcl flow/scripts/fastroute.tcl \
 	flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pdn.tcl)
 KEY_PLACE_GP := $(call stage_key,$(KEY_FLOORPLAN),flow/settings/place.mk flow/scripts/scan.tcl \
-	flow/scripts/regions.tcl)
+	flow/scripts/regions.tcl flow/scripts/global_place.tcl)
 KEY_PLACE := $(call stage_key,$(KEY_PLACE_GP),flow/scripts/region_groups.tcl flow/scripts/hold_regions.tcl)
 KEY_CTS := $(call stage_key,$(KEY_PLACE),flow/settings/cts.mk flow/scripts/pre_cts.tcl \
 	flow/scripts/cts_repair.tcl)
@@ -48,10 +49,11 @@ synth:
 floorplan: synth
 	$(STAGE) floorplan $(KEY_FLOORPLAN) $(FLOW_RESULTS)/2_floorplan.odb $(ORFS) do-floorplan
 
-# Global placement is where the landing checks stop.
+# Global placement is where the landing checks stop. Its last step is the project's own (global_place.tcl).
 place: floorplan
-	$(STAGE) place_gp $(KEY_PLACE_GP) $(FLOW_RESULTS)/3_3_place_gp.odb \
-	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(STAGE) place_gp $(KEY_PLACE_GP) $(FLOW_RESULTS)/3_3_place_gp.odb bash -c 'set -e; \
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_place.tcl RUN_LOG_NAME_STEM=3_3_place_gp'
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place
 
 place-all: place

@@ -57,7 +57,7 @@ proc snap {value size low high pitch} {
   return [expr {ceil($value / $pitch) * $pitch}]
 }
 
-proc place_pair_macro {inst x y orientation pins} {
+proc place_pair_macro {inst x y orientation pins {strip_side ""}} {
   global core_left core_right core_bottom core_top halo pin_halo
   set master [$inst getMaster]
   set x [snap $x [ord::dbu_to_microns [$master getWidth]] $core_left $core_right 0.48]
@@ -87,12 +87,14 @@ proc place_pair_macro {inst x y orientation pins} {
   }
   $inst setPlacementStatus FIRM
 
-  # Halo as a hard placement blockage: short on the pin side, where the channel registers sit.
+  # Halo as a hard placement blockage: short on the pin side, where the channel registers sit, and on the side
+  # of the output register strip.
   set below [expr {$pins eq "down" ? $pin_halo : $halo}]
-  set above [expr {$pins eq "up" ? $pin_halo : $halo}]
+  set above [expr {$pins eq "up" || $strip_side eq "north" ? $pin_halo : $halo}]
+  set right [expr {$strip_side eq "east" ? $pin_halo : $halo}]
   set x1 [expr {max([$box xMin] - [ord::microns_to_dbu $halo], [$core xMin])}]
   set y1 [expr {max([$box yMin] - [ord::microns_to_dbu $below], [$core yMin])}]
-  set x2 [expr {min([$box xMax] + [ord::microns_to_dbu $halo], [$core xMax])}]
+  set x2 [expr {min([$box xMax] + [ord::microns_to_dbu $right], [$core xMax])}]
   set y2 [expr {min([$box yMax] + [ord::microns_to_dbu $above], [$core yMax])}]
   odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 }
@@ -101,6 +103,9 @@ proc place_pair_macro {inst x y orientation pins} {
 # Four pairs fill the south half, two each side of the crossbar column. In each pair the low macro faces up and
 # the high macro faces down across the register channel, which opens onto the column. Pairs 0 and 2 sit on pairs
 # 1 and 3, back to back with one halo between them. East macros are mirrored.
+# The east pairs stand back from the core edge by the output register strip. Flush with the edge, they left the
+# registers of the nine output pads beside them only the channel ends, and the link clock reached those through
+# the channels: one routed branch net was 4.25 mm long and put out_data[3] 1.24 ns late.
 set pair_height [expr {2 * $bank_height + $channel}]
 set rows [dict create 1 $core_bottom 3 $core_bottom]
 dict set rows 0 [expr {$core_bottom + $pair_height + $halo}]
@@ -113,17 +118,17 @@ foreach bank {0 1 2 3} {
     place_pair_macro [dict get $banks $bank low] $x $bottom MX up
     place_pair_macro [dict get $banks $bank high] $x $top R0 down
   } else {
-    set x [expr {$core_right - $bank_width}]
-    place_pair_macro [dict get $banks $bank low] $x $bottom R180 up
-    place_pair_macro [dict get $banks $bank high] $x $top MY down
+    set x [expr {$core_right - $::env(OUTPUT_STRIP) - $bank_width}]
+    place_pair_macro [dict get $banks $bank low] $x $bottom R180 up east
+    place_pair_macro [dict get $banks $bank high] $x $top MY down east
   }
 }
 
 # LIST BUFFER
-# The pair sits against the north edge, over the middle of the core, with its channel opening east toward the
-# output link and west toward the decoder.
+# The pair sits below the north edge's output register strip, over the middle of the core, with its channel
+# opening east toward the output link and west toward the decoder.
 set x [expr {($core_left + $core_right - $buffer_width) / 2}]
-set top [expr {$core_top - $buffer_height}]
+set top [expr {$core_top - $::env(OUTPUT_STRIP) - $buffer_height}]
 set bottom [expr {$top - $channel - $buffer_height}]
 place_pair_macro [dict get $list_buffer low] $x $bottom MX up
-place_pair_macro [dict get $list_buffer high] $x $top R0 down
+place_pair_macro [dict get $list_buffer high] $x $top R0 down north

@@ -68,7 +68,8 @@ foreach bterm [$block getBTerms] {
       ([llength $others] == 1 && [string match sg13g2_buf_* [[[[lindex $others 0] getInst] getMaster] getName]])} {
     continue
   }
-  set name [string map {\\ ""} [$bterm getName]]
+  # No brackets in the new names: the SPEF reader takes them for a bus index.
+  set name [string map {\\ "" [ _ ] ""} [$bterm getName]]
   set buffer [odb::dbInst_create $block $buffer_master ${name}_fanout]
   set fanout [odb::dbNet_create $block ${name}_fanout_net]
   [$buffer findITerm A] connect $net

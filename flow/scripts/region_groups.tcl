@@ -62,6 +62,23 @@ foreach inst [$block getInsts] {
 }
 hold_in_region words $boxes u_core/u_out_link/staged_word*
 
+# BANK DATA REGISTERS
+# The two rows along each bank macro's pin-side halo, across the macro's width.
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![string match u_core/g_bank*/macro [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[string match *low_half* [$inst getName]]} {
+    set y [expr {[$core yMin] + ([$box yMax] + $halo - [$core yMin] + $row_height - 1) / $row_height * $row_height}]
+  } else {
+    set y [expr {[$core yMin] + (([$box yMin] - $halo - [$core yMin]) / $row_height - 2) * $row_height}]
+  }
+  lappend boxes [list [$box xMin] $y [$box xMax] [expr {$y + 2 * $row_height}]]
+}
+hold_in_region bank_data $boxes {u_core/g_bank*/return_data*}
+
 # OUTPUT REGISTERS
 # A box on the register's own row, 20 um either side of where regions.tcl set it beside its pad, cut back at any
 # placement blockage (the legalizer keeps region cells off a halo that covers only part of a row).

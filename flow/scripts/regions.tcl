@@ -195,6 +195,47 @@ foreach inst $words {
   set x [expr {min(max($pin_x - $width / 2, [$macro_box xMin]), [$macro_box xMax] - $width - $site)}]
   fix_cell $inst $x [expr {[$core yMin] + $rows * $row_height}]
 }
+# BANK DATA REGISTERS
+# The bank data register takes the SRAM's read data, and the slow corner leaves about 1.1 ns of the cycle for the
+# wire from the macro pin (doc/plan.rst, Pipeline). Each bit sits under its own A_DOUT pin in the two rows beyond
+# the macro's pin-side halo, alternating between them in pin order, since the pins are 12 um apart and a scan flop
+# is 16.8 um wide.
+set count 0
+foreach macro [members {u_core/g_bank*/macro}] {
+  set macro_box [$macro getBBox]
+  if {[string match *low_half* [$macro getName]]} {
+    set first [expr {([$macro_box yMax] + $halo - [$core yMin] + $row_height - 1) / $row_height}]
+    set step 1
+  } else {
+    set first [expr {([$macro_box yMin] - $halo - [$core yMin]) / $row_height - 1}]
+    set step -1
+  }
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[string match *return_data* [[$load getInst] getName]] && [[$load getMTerm] getName] eq "D"} {
+        set pin_box [$iterm getBBox]
+        lappend pins [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$load getInst]]
+      }
+    }
+  }
+  set index 0
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin pin_x inst
+    set width [[$inst getMaster] getWidth]
+    set x [expr {min(max($pin_x - $width / 2, [$macro_box xMin]), [$macro_box xMax] - $width - $site)}]
+    fix_cell $inst $x [expr {[$core yMin] + ($first + $step * ($index % 2)) * $row_height}]
+    incr index
+    incr count
+  }
+}
+if {$count != 4 * 124} {
+  utl::error FLW 53 "Found $count bank data registers on A_DOUT pins, expected [expr {4 * 124}]."
+}
+
 # OUTPUT REGISTERS
 # The forwarded clock and every output bit leave straight from a register on the row nearest their pad, so that
 # the clock and the data see the same register, wire and pad delays.
@@ -232,4 +273,58 @@ foreach bterm [$block getBTerms] {
 if {[llength $outputs] != 34} {
   utl::error FLW 49 "Found [llength $outputs] output registers, expected 34."
 }
-puts "Fixed [llength $registers] capture registers, [llength $words] word registers and [llength $outputs] output registers"
+puts "Fixed [llength $registers] capture registers, [llength $words] word registers, $count bank data registers and [llength $outputs] output registers"
+
+# LANE SEEDS
+# Both lanes read every bank, so the placer's initial placement pulled both to the middle of the bank block and
+# interleaved them, and each lane's test stages were spread over more than a millimetre. Each lane starts spread
+# over the area above its own half of the bank block, and its list writer above it beside the list buffer, and
+# global placement then runs from these positions without its initial placement. Regions cannot hold them here,
+# since the placer counts every macro of the core against a region's area and diverges (GPL-0305).
+set bank_top [$core yMin]
+set west_edge [$core xMin]
+set east_edge [$core xMax]
+foreach inst [members {u_core/g_bank*/macro}] {
+  set box [$inst getBBox]
+  set bank_top [expr {max($bank_top, [$box yMax])}]
+  if {[$box xMin] < ([$core xMin] + [$core xMax]) / 2} {
+    set west_edge [expr {max($west_edge, [$box xMax])}]
+  } else {
+    set east_edge [expr {min($east_edge, [$box xMin])}]
+  }
+}
+set middle_x [expr {($west_edge + $east_edge) / 2}]
+set list_bottom [$core yMax]
+set list_west [$core xMax]
+set list_east [$core xMin]
+foreach inst [members u_core/u_list_buffer/*_half/macro] {
+  set box [$inst getBBox]
+  set list_bottom [expr {min($list_bottom, [$box yMin])}]
+  set list_west [expr {min($list_west, [$box xMin])}]
+  set list_east [expr {max($list_east, [$box xMax])}]
+}
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set lane_bottom [expr {$bank_top + $halo}]
+set lane_top [expr {$list_bottom - $halo}]
+
+# The seeds are drawn from a fixed sequence, so that placement repeats exactly.
+proc seed_cells {x1 y1 x2 y2 pattern} {
+  set count 0
+  foreach inst [members [list $pattern]] {
+    set x [expr {$x1 + int(rand() * ($x2 - $x1 - [[$inst getMaster] getWidth]))}]
+    set y [expr {$y1 + int(rand() * ($y2 - $y1 - [[$inst getMaster] getHeight]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr count
+  }
+  if {!$count} {
+    utl::error FLW 52 "No cells match $pattern."
+  }
+  puts "Seeded $count cells of $pattern"
+}
+
+expr {srand(1)}
+seed_cells [$core xMin] $lane_bottom $middle_x $lane_top {u_core/g_lane\\\[0\\\].u_lane/*}
+seed_cells $middle_x $lane_bottom [$core xMax] $lane_top {u_core/g_lane\\\[1\\\].u_lane/*}
+seed_cells [$core xMin] $lane_top [expr {$list_west - $halo}] [$core yMax] {u_core/g_lane\\\[0\\\].u_writer/*}
+seed_cells [expr {$list_east + $halo}] $lane_top [$core xMax] [$core yMax] {u_core/g_lane\\\[1\\\].u_writer/*}

@@ -172,22 +172,25 @@ report("seal ring")
 # FILL PATTERNS
 # Each stage fills what the stage before left, the first on one raster for the whole die and the second fitted
 # to each remaining piece. Activ squares carry a GatPoly bar that ends 0.5 um past them (GFil.j asks for 0.18)
-# and covers half its area. Metal1 and Metal2 carry more fill than fill.json's 2 x 5 um shapes, since macros
-# and pads hold half the die and are not filled. The 5 x 1.2 um bars of their second stage fit between rails.
+# and covers half its area. The metals' second stage is a 1.2 um bar along the layer's routing direction (Metal2
+# and Metal4 vertical, Metal1, Metal3 and Metal5 horizontal), so that it fits between routed wires. Bars across
+# the wires found almost no room over the logic, and Metal2 ended at 30% against the 35% global limit. Metal2
+# takes a third stage of 1 x 2 um bars, since windows over the lanes and bank macros stayed under 25% without it.
 fill_patterns = {
     "Activ": [([((1, 22), 0.5, 0.0, 4.0, 3.4), ((5, 22), 0.0, 0.5, 5.0, 2.4)], 6.0, 4.0)],
-    "Metal1": [([((8, 22), 0, 0, 5.0, 5.0)], 6.2, 6.2), ([((8, 22), 0, 0, 5.0, 1.2)], 6.2, 2.4)],
-    "Metal2": [([((10, 22), 0, 0, 5.0, 5.0)], 6.2, 6.2), ([((10, 22), 0, 0, 5.0, 1.2)], 6.2, 2.4)],
-    "Metal3": [([((30, 22), 0, 0, 2.0, 5.0)], 3.2, 6.2)],
-    "Metal4": [([((50, 22), 0, 0, 5.0, 2.0)], 6.2, 3.2)],
-    "Metal5": [([((67, 22), 0, 0, 2.0, 5.0)], 3.2, 6.2)],
+    "Metal1": [([((8, 22), 0, 0, 5.0, 5.0)], 5.6, 5.6), ([((8, 22), 0, 0, 5.0, 1.2)], 5.6, 1.8)],
+    "Metal2": [([((10, 22), 0, 0, 5.0, 5.0)], 5.6, 5.6), ([((10, 22), 0, 0, 1.2, 5.0)], 1.8, 5.6),
+               ([((10, 22), 0, 0, 1.0, 2.0)], 1.6, 2.6)],
+    "Metal3": [([((30, 22), 0, 0, 5.0, 5.0)], 5.6, 5.6), ([((30, 22), 0, 0, 5.0, 1.2)], 5.6, 1.8)],
+    "Metal4": [([((50, 22), 0, 0, 5.0, 5.0)], 5.6, 5.6), ([((50, 22), 0, 0, 1.2, 5.0)], 1.8, 5.6)],
+    "Metal5": [([((67, 22), 0, 0, 5.0, 5.0)], 5.6, 5.6), ([((67, 22), 0, 0, 5.0, 1.2)], 5.6, 1.8)],
     "TopMetal1": [([((126, 22), 0, 0, 10.0, 5.0)], 13.0, 8.0)],
     "TopMetal2": [([((134, 22), 0, 0, 5.0, 10.0)], 8.0, 13.0)],
 }
 
 # Space from fill to cell outlines and to drawn and fill shapes of its own layer.
 device_space = (1.5, 0.8)  # AFil.i, the widest of AFil.c to AFil.i and GFil.d to GFil.f; GFil.c
-metal_space = (1.0, 1.2)  # fill.json, above M1Fil.c and M1Fil.b to M5Fil.c and M5Fil.b
+metal_space = (0.5, 0.6)  # MFil.c asks for 0.42 to drawn metal; the kit's fill rules for 0.6 between fill shapes
 top_metal_space = (4.9, 3.0)  # fill.json, above TM1Fil.c and TM1Fil.b, TM2Fil.c and TM2Fil.b
 
 

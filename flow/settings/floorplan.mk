@@ -7,6 +7,9 @@ export KEEP_OUT_SIZE = 350
 export BANK_CHANNEL = 100
 export PIN_SIDE_HALO = 10
 export MACRO_HALO = 40
+# Free rows between the core edge and the macros that face the output link pads, for the output registers, their
+# clock and the wires along the edge: 60 um less the 10 um halo on that side.
+export OUTPUT_STRIP = 60
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/keep_clock_cells.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pads.tcl
