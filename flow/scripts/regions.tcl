@@ -307,12 +307,28 @@ set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
 set lane_bottom [expr {$bank_top + $halo}]
 set lane_top [expr {$list_bottom - $halo}]
 
-# The seeds are drawn from a fixed sequence, so that placement repeats exactly.
+# The seeds are drawn from a fixed sequence, so that placement repeats exactly, and none falls on a hard
+# blockage: seeds in the keep-out left a writer cell there after global placement.
 proc seed_cells {x1 y1 x2 y2 pattern} {
   set count 0
   foreach inst [members [list $pattern]] {
-    set x [expr {$x1 + int(rand() * ($x2 - $x1 - [[$inst getMaster] getWidth]))}]
-    set y [expr {$y1 + int(rand() * ($y2 - $y1 - [[$inst getMaster] getHeight]))}]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    while 1 {
+      set x [expr {$x1 + int(rand() * ($x2 - $x1 - $width))}]
+      set y [expr {$y1 + int(rand() * ($y2 - $y1 - $height))}]
+      set free 1
+      foreach blocked $::blocked {
+        lassign $blocked bx1 by1 bx2 by2
+        if {$x < $bx2 && $x + $width > $bx1 && $y < $by2 && $y + $height > $by1} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        break
+      }
+    }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr count
