@@ -240,6 +240,14 @@ Four scan chains of equal length run from scan_in to scan_out. A lockup
 latch is placed wherever a chain passes from the core clock tree to the link
 clock tree. No chain ends on a synchronizer's first stage.
 
+In shift mode both domains run on clk_scan, and the link domain's tree
+reaches its registers up to 2.7 ns after the core's, through the test clock
+mux. The synchronizers' first stages, where the Gray pointers and reset
+levels cross, capture nothing at their D inputs while scan_en is 1, so those
+inputs carry no hold relation in that mode. rst_n drives every flop reset directly
+in test mode, and the tester changes it only between shift phases, so it is
+bounded at half the shift period (25 ns).
+
 Floorplan
 ---------
 
@@ -529,8 +537,8 @@ clock tree       output link registers, capture branch, repair at the slow
                  and fast corners
 routing          global routing capacity, antenna repair after detailed
                  routing
-ECO              extraction, out_clk clock delay, electrical and hold
-                 repair, overlaps and names, placement and routing of
+ECO              extraction, out_clk clock delay, electrical, setup and
+                 hold repair, overlaps and names, placement and routing of
                  what changed, fill cells
 finish           extraction, GDS, then the seal ring and fill
 ================ ============================================================
@@ -548,10 +556,10 @@ Global routing derates the vertical layers (Metal2 and Metal4) by 0.3, as
 at placement, and the horizontal layers (Metal3 and Metal5) by 0.15. Each
 bank channel carries the bank's read data out and its write data in, about
 300 straight wires through the 80 um between the halos, and at 0.3 the
-channel mouths overflowed. About 50 gcells stay overflowed by one to three
-tracks, mostly at the two ends of bank 2's channel, and detailed routing is
-allowed to take them over. The flow's incremental reroutes do not pass that
-allowance on, so the routing hook adds it to each of them.
+channel mouths overflowed. With the lanes kept out of the channels the
+global route ends without overflow. Detailed routing is still allowed to
+take over any gcells left, and since the flow's incremental reroutes do not
+pass that allowance on, the routing hook adds it to each of them.
 
 Antennas are repaired after detailed routing, not at global routing. Each
 round of the global-route repair ends in an incremental global route, and
@@ -568,6 +576,13 @@ routes those nets globally and in detail, and places the fill cells. It
 also frees the fixed registers that overlap a neighbour after their
 resizing at the tree, and renames the buffers beside the output registers,
 whose bracketed names a SPEF reader takes for bus indices.
+
+Setup is repaired there on the routed parasitics. in_ready is left out,
+since with both corners loaded it reads about 0.5 ns worse than at either
+corner alone. The hold repair also takes the scan inputs: in shift
+mode the tester holds scan_in for 1.0 ns after the clock edge, while the
+first flop of a chain sits up to 3.5 ns of clock tree away, and the
+functional constraints give those paths no hold relation.
 
 The seal ring and fill are added to the GDS by flow/scripts/seal_fill.py:
 the kit's seal ring cell at the die edge, Activ and GatPoly fill in tiles

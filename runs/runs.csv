@@ -14,3 +14,7 @@ route-flat,global route,,,,,,1321,,not run,,,flat 0.3 derating: channel mouths o
 route-channels,global route,,,,,,58,,not run,,,horizontal layers derated 0.15
 route-detailed,detailed route (8 threads),-4.250,,,,,58,,0 router markers; 0 antenna nets after five rounds (1425 diodes),,,slow corner alone on extracted parasitics before the ECO: lane 1 test unit spread into the bank 2 channel; output link -1.205; in_ready -0.483
 signoff-1,sign-off (full run; 8 cores),-5.268,-438.6,-0.563,,,58,,LVS 26 of 26; DRC unfinished at the stop,,,database of route-detailed without the ECO stage; fails: placement overlaps; SPEF names (parasitics; power; ir); electrical; slack; clocks; routing top layer
+place-lanes,clock tree,-5.869,-1580.7,-2.217,-0.465,-0.5,,,not run,,,lanes seeded apart; output register strip; bank channels at 40% in global placement; bank data registers at their pins; core clock after hold repair -0.085
+grt-lanes,global route,-1.637,-290.7,-0.518,,,0,,not run,,,global route from place-lanes: 0 overflow in 2 min 41 s; worst paths from gated walk-slot box registers whose clock arrives 1.64 ns late
+grt-07b19ed,global route,-1.599,-245.1,-0.413,,,0,,not run,,,the flow of commit 07b19ed (seeds kept off hard blockages) to global route: 0 overflow; the database that build/flow holds
+drc-noeco,DRC of signoff-1's sealed GDS (3 jobs; stopped at 100 min),,,,,,,,density 31 (M2.j; M2Fil.h to M5Fil.h); front-end 0; wells 0; extra 1 to 4: 0; main not finished,,,fill bars along each metal's routing direction: the kit's density deck finds 0 on the refilled GDS

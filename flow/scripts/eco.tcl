@@ -99,13 +99,30 @@ foreach inst [$block getInsts] {
 }
 repair_design -slew_margin 0 -cap_margin 0
 
+# SETUP
+# With both corners in one session in_ready reads about 0.5 ns worse than at either corner alone, so its path
+# is left out of this repair, as the output link's are in the stage's constraints. Both are judged one corner
+# at a time (make port-report) and by sign-off.
+set_false_path -to [get_ports in_ready]
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+}
+
+# SCAN INPUTS
+# In shift mode the tester holds scan_in for 1.0 ns after the clk edge (flow/sdc/shift.sdc), and the first flop
+# of each chain sits up to 3.5 ns of clock tree away. The functional constraints give these paths no hold
+# relation, so here they get the shift mode's, against the core clock, whose tree the shift clock takes to them.
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+set_input_delay -clock clk_core -min 1.0 [get_ports {scan_in[*]}]
+
 # HOLD
-# Repaired only where the routed parasitics leave a miss, with the flow's hold margin. Setup is left to the
-# sign-off run, since with both corners in one session in_ready reads about 0.5 ns worse than at either corner
-# alone, and repair would size its path for nothing.
+# Repaired only where the routed parasitics leave a miss, with the flow's hold margin.
 if {[sta::worst_slack_cmd min] < $::env(HOLD_SLACK_MARGIN)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 }
+puts "ECO: after repair, on the routed parasitics and estimates for the new nets"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # OVERLAPS
 # Output link and in_ready registers were fixed at their pads and then given the larger scan flop at the tree,

@@ -8,40 +8,42 @@ SRAM banks and return each group's interaction list over a 32-bit DDR output
 link. The chip is built in IHP SG13G2 with OpenROAD-flow-scripts as one flat
 level, twe_chip, with its pad ring for a 100-lead QFN, at 118 MHz.
 
-![Layout after detailed routing](runs/route.png)
+![Layout after the clock tree](runs/tree-lanes.png)
 
-The full chip after detailed routing (run route-detailed, cells shown,
-wires hidden): 92 pads, the eight node-bank macros in four pairs in the
-south half with their register channels, the two list-buffer macros in the
-north, the lanes and crossbar between them, and the 350 um keep-out in the
-north-east corner.
+The full chip after the clock tree (run grt-07b19ed, cells shown): 92
+pads, the eight node-bank macros in four pairs in the south half with their
+register channels, the two list-buffer macros in the north, the two lanes
+side by side between them, the output register strip along the east and
+north edges, and the 350 um keep-out in the north-east corner.
 
 ## Targets and results
 
 Bench figures are from `signoff run signoff/twe_chip.toml --only
-lock,design,bench` on commit a5a621b. Routed figures are from run
-signoff-1, the first full `signoff run` on the routed, sealed GDS (commit
-f5e6575 for the flow, run on the database of route-detailed before its ECO
-stage; runs/signoff-1.rst). The chip is not signed off: the run ends SIGNOFF
-FAIL, every miss is listed in signoff/pending, LVS passes, and its DRC had
-not finished when the session stopped.
+lock,design,bench` on commit a5a621b. Sign-off figures are from run
+signoff-1, the first full `signoff run` on a routed, sealed GDS (commit
+f5e6575 for the flow, on the database of route-detailed before its ECO
+stage; runs/signoff-1.rst). The floorplan and placement have been redone
+since (runs/place-2.rst): figures from that line of runs are marked
+grt-lanes and come from the tree and the global route of commit 157763b,
+with estimated parasitics. The chip is not signed off: signoff-1 ends
+SIGNOFF FAIL, and every miss is listed in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | -5.27 ns, 711 of 22,777 endpoints (lane 1 test unit spread into bank 2's channel) | signoff-1 |
-| in_ready, 4 ns board delay into 8 pF | met at the link clock | -0.483 ns at slow (extracted, one corner) | route-detailed |
-| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | setup -1.353 ns slow, -0.506 ns fast; hold -0.077 ns slow; out_data[3] clocked 1.24 ns after the mean | signoff-1 |
+| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | -5.27 ns, 711 of 22,777 endpoints (lane 1 spread into bank 2's channel); with the lanes apart -1.637 ns at global route (TNS -290.7 ns) and -0.085 ns after the tree | signoff-1; grt-lanes, place-lanes |
+| in_ready, 4 ns board delay into 8 pF | met at the link clock | -0.483 ns at slow (extracted, one corner); +0.065 ns after the tree with the lanes apart | route-detailed; place-lanes |
+| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | setup -1.353 ns slow, -0.506 ns fast; hold -0.077 ns slow (out_data[3] clocked 1.24 ns late). With the output register strip, after the tree: setup -0.094 ns and hold +0.360 ns at slow, +0.255 ns and +0.552 ns at fast, before the ECO's 0.158 ns clock delay cell | signoff-1; place-lanes |
 | Input link window, 3.0 ns before to 1.5 ns after | met | setup +1.77 ns, hold +1.02 ns at the slow corner, after the tree | cts-output-registers |
-| Hold, fast corner | >= 0 with 50 ps uncertainty | -0.563 ns, 46 endpoints (output link scan path) | signoff-1 |
+| Hold, fast corner | >= 0 with 50 ps uncertainty | -0.563 ns, 46 endpoints (output link scan path); -0.518 ns at global route with the lanes apart, before the ECO's hold repair | signoff-1; grt-lanes |
 | Bank request and return slack, each bank | positive at one latency, routed | not yet on a routed design; at global placement request -0.26 to -3.75 ns, return +2.85 to +4.02 ns | bank_slack.tcl on place-eb50f9e |
 | Bank read latency | at most 4 cycles, same for every bank | 4 in every bank | bench test=workload |
 | Skip loop | at most 7 cycles | 7 | bench test=workload |
 | Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | bench test=workload |
-| Core utilization | 52% at the outline | 52.97% at global placement; 58% after routing with fill excluded and 1,425 antenna diodes | cts-output-buffers, route-detailed |
+| Core utilization | 52% at the outline | 52.97% at global placement | place-lanes |
 | Cells | about 30,000 | 35,380 flat count with two lanes; 72,279 after the tree with scan, repair and 2,596 hold buffers | synthesis-lanes-3, cts-output-buffers |
-| Routing | no overflow, no marker | 58 gcells at global routing; 0 router markers and 0 antenna nets after five antenna rounds | route-detailed |
+| Routing | no overflow, no marker | 0 overflowed gcells at global route with the lanes apart (58 before); 0 router markers and 0 antenna nets after five antenna rounds on the earlier placement | grt-lanes; route-detailed |
 | Static IR drop | at most 3% per rail | not measured: the power run stopped on the SPEF names of 30 buffers | signoff-1 |
-| DRC, LVS, sealed and filled GDS | clean | sealed, filled GDS built; LVS passes (26 of 26); the DRC deck's maximum rule set found 0 errors, but the main and density decks had not finished when the session stopped | signoff-1 |
+| DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26). DRC of that GDS: Metal2 density 29.98% against 35% and 30 windows under 25%; front-end, well and four extra-rule decks clean; the main deck did not finish. With the fill along each metal's routing direction the kit's density deck finds no marker on the same routed layout | signoff-1, drc-noeco |
 
 ## Status
 
@@ -57,33 +59,35 @@ Closed:
 - RTL freeze at commit 3278426, with the die (2,950 x 2,950 um) and the
   core (2,229.60 x 2,226.42 um at 360.00, 362.88) fixed (runs/freeze.rst);
 - the flow from synthesis to a routed, sealed and filled GDS, each stage
-  rerun only when its inputs change; detailed routing with 0 markers and 0
-  antenna violations (runs/route-2.rst); four balanced scan chains of
-  2,739 flops, shifted through in simulation in the landing checks;
-- clock-domain crossings listed with their schemes (crossings 6 of 6).
+  rerun only when its inputs change; four balanced scan chains of 2,739
+  flops, shifted through in simulation in the landing checks;
+- floorplan and placement from the data flow (runs/place-2.rst): the lanes
+  apart, each over its own half of the bank block; the bank channels kept
+  for the banks' own cells, with the bank data registers under their SRAM
+  pins; a 50 um strip for the output registers level with their pads;
+  global route without overflow;
+- metal fill along each layer's routing direction, which meets every
+  density rule of the kit's deck on the routed layout of signoff-1;
+- clock-domain crossings listed with their schemes (crossings 6 of 6);
+  shift-mode recovery from rst_n and the synchronizers' shift-mode hold.
 
 Open (signoff/pending holds each with its figure):
-- timing at the slow corner: lane 1's test unit is spread into bank 2's
-  register channel, and its long nets miss setup by up to 5.27 ns. The
-  placement must keep the lanes out of the bank channels;
-- the output link: one output register is clocked 1.24 ns after the mean
-  of the 34, which sets the output window misses and a hold miss on the
-  scan path between two output registers. The plan's window budget leaves
-  0.28 ns for skew, so those registers need one balanced branch;
-- slew, capacitance and fanout misses on those nets and on nets loaded by
-  antenna diodes; the ECO stage (flow/scripts/eco.tcl) repairs them, but
-  its database was not finished and judged in this session;
-- two pairs of output and in_ready registers overlap after their resizing
-  at the tree, and 30 buffer names break SPEF annotation, which stopped the
-  power and IR-drop checks; both are handled by the ECO stage, not yet
-  judged;
-- shift mode: hold into synchronizer first stages (-2.03 ns) and recovery
-  from rst_n (-0.447 ns), not repaired by the flow;
+- the new placement has not been routed in detail yet; at global route the
+  worst setup paths (-1.64 ns) start at the walk-slot box registers, whose
+  gated clock arrives 1.64 ns after the test stages' clock;
+- the ECO stage (setup, hold and electrical repair on the routed
+  parasitics, the scan inputs' shift-mode hold, names and overlaps) has not
+  been run to its end, so the misses of signoff-1 that it repairs stay
+  listed: output link window and port skew, fast-corner hold, slew and
+  capacitance, overlaps, SPEF names and with them power and IR drop;
+- shift mode: hold from scan_in into the first flop of each chain
+  (-1.92 ns), which the ECO's hold repair now covers, and bank write data
+  into the macros (-0.25 ns);
 - the 66 signal ports stand on the bond pads' TopMetal2, which the locked
   top routing layer (Metal5) counts;
-- DRC of the sealed GDS did not finish within the session (LVS passes), and
-  the project's own layout checks (scripts/check_layout.py) and the
-  per-bank slack table have not run on the routed layout;
+- DRC of a complete sealed GDS with the new fill, the project's own layout
+  checks (scripts/check_layout.py) and the per-bank slack table on a routed
+  layout;
 - mutant survivors: dispatch rotation (lane 0 first) and the prefetch
   upgrade's timing. Both change only choices that the interface note leaves
   free (which lane takes a group, the order of contending requests), and
