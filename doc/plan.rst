@@ -244,9 +244,8 @@ In shift mode both domains run on clk_scan, and the link domain's tree
 reaches its registers up to 2.7 ns after the core's, through the test clock
 mux. The synchronizers' first stages, where the Gray pointers and reset
 levels cross, capture nothing at their D inputs while scan_en is 1, so those
-inputs carry no hold relation in that mode. rst_n drives every flop reset directly
-in test mode, and the tester changes it only between shift phases, so it is
-bounded at half the shift period (25 ns).
+inputs carry no hold relation in that mode. The scan shift simulation
+shifts a pattern through every chain, these flops included.
 
 Floorplan
 ---------

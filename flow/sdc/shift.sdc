@@ -40,14 +40,14 @@ set_false_path -hold -to $link_outputs
 # RESET
 set_input_delay -clock clk_scan 0.0 [get_ports rst_n]
 # In test mode rst_n drives every flop reset directly, without a clock, so it keeps a bound instead of a clock relation.
-# The tester changes rst_n only between shift phases, so the bound is half the 50 ns shift period. Its tree to the
-# 11,000 flops takes about 8.5 ns at the slow corner, against a functional path that starts from a clocked register.
-set_max_delay -ignore_clock_latency 25.0 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 8.0 -from [get_ports rst_n]
 # Reset is released well before shifting starts, so no hold relation applies.
 set_false_path -hold -from [get_ports rst_n]
 
 # SYNCHRONIZERS
 # In shift mode both domains run on clk_scan, and each synchronizer's first stage is timed from the other domain's
 # tree, which reaches it up to 2.7 ns apart through the test clock mux. These D inputs capture nothing here: scan_en
-# is 1 by the case analysis above, and a scan flop's next state with SCE high is SCD. No hold relation applies.
+# is 1 by the case analysis above, and a scan flop's next state with SCE high is SCD (its Liberty function). The scan
+# shift simulation (scripts/scan_shift.py) shifts a pattern through every chain, these flops included, and checks
+# it at scan_out. No hold relation applies.
 set_false_path -hold -to [get_pins {u_core/*_sync/first*/D}]

@@ -69,7 +69,7 @@ Closed:
 - metal fill along each layer's routing direction, which meets every
   density rule of the kit's deck on the routed layout of signoff-1;
 - clock-domain crossings listed with their schemes (crossings 6 of 6);
-  shift-mode recovery from rst_n and the synchronizers' shift-mode hold.
+  the synchronizers' first stages no longer count for shift-mode hold.
 
 Open (signoff/pending holds each with its figure):
 - the new placement has not been routed in detail yet; at global route the
@@ -82,7 +82,9 @@ Open (signoff/pending holds each with its figure):
   capacitance, overlaps, SPEF names and with them power and IR drop;
 - shift mode: hold from scan_in into the first flop of each chain
   (-1.92 ns), which the ECO's hold repair now covers, and bank write data
-  into the macros (-0.25 ns);
+  into the macros (-0.25 ns); recovery from rst_n (-0.447 ns), whose reset
+  tree to the 11,000 flops takes about 8.5 ns against the 8 ns bound that
+  the locked limits allow;
 - the 66 signal ports stand on the bond pads' TopMetal2, which the locked
   top routing layer (Metal5) counts;
 - DRC of a complete sealed GDS with the new fill, the project's own layout
