@@ -94,4 +94,22 @@ Two tries did not help. The tree builder's -balance_levels is obsolete in
 this version and built the same tree. Clock nets held to Metal3 to Metal5
 at global routing (set_routing_layers -clock) gave -1.584 ns against
 -1.599 ns on the same tree of commit 07b19ed, so the setting was not taken.
-Detailed routing of grt-lanes had started when this record was written.
+Detailed routing
+----------------
+
+Detailed routing of grt-lanes (8 threads, the route stage of commit
+157763b) converged on its first call in 93 minutes, against 82 minutes for
+route-detailed on a quieter machine:
+
+======== ======= ======= ======= ===== ===== ===== ===== ===== ======== =========
+Pass     0       1       2       3     4     5     6 to 9      10 to 11 stubborn
+======== ======= ======= ======= ===== ===== ===== =========== ======== =========
+markers  42,905  19,926  18,324  847   128   80    35 to 13    5        0
+======== ======= ======= ======= ===== ===== ===== =========== ======== =========
+
+The wire length is 5.28 m (5.71 m before) with 538,826 vias. The antenna
+check after it found 442 nets, as many as on the earlier placement. The
+antenna rounds then took 442 nets (1,293 diodes), 76 nets (215 diodes) and
+15 nets (27 diodes), each routed back to 0 markers, and found 4 nets
+(5 diodes) for the fourth. The stage was in that round when this record was
+written, so the routed database and its extraction are not yet available.

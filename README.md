@@ -41,7 +41,7 @@ SIGNOFF FAIL, and every miss is listed in signoff/pending.
 | Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | bench test=workload |
 | Core utilization | 52% at the outline | 52.97% at global placement | place-lanes |
 | Cells | about 30,000 | 35,380 flat count with two lanes; 72,279 after the tree with scan, repair and 2,596 hold buffers | synthesis-lanes-3, cts-output-buffers |
-| Routing | no overflow, no marker | 0 overflowed gcells at global route with the lanes apart (58 before); 0 router markers and 0 antenna nets after five antenna rounds on the earlier placement | grt-lanes; route-detailed |
+| Routing | no overflow, no marker | 0 overflowed gcells at global route with the lanes apart (58 before); detailed routing of that placement at 0 router markers after its first call, antenna rounds of 442, 76, 15 and 4 nets, each routed to 0 markers; 0 router markers and 0 antenna nets after five antenna rounds on the earlier placement | grt-lanes; route-detailed |
 | Static IR drop | at most 3% per rail | not measured: the power run stopped on the SPEF names of 30 buffers | signoff-1 |
 | DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26). DRC of that GDS: Metal2 density 29.98% against 35% and 30 windows under 25%; front-end, well and four extra-rule decks clean; the main deck did not finish. With the fill along each metal's routing direction the kit's density deck finds no marker on the same routed layout | signoff-1, drc-noeco |
 
@@ -72,9 +72,11 @@ Closed:
   the synchronizers' first stages no longer count for shift-mode hold.
 
 Open (signoff/pending holds each with its figure):
-- the new placement has not been routed in detail yet; at global route the
-  worst setup paths (-1.64 ns) start at the walk-slot box registers, whose
-  gated clock arrives 1.64 ns after the test stages' clock;
+- the new placement was in its last antenna rounds of detailed routing at
+  the end of the session, so it has no extracted timing yet; at global
+  route the worst setup paths (-1.64 ns) start at the walk-slot box
+  registers, whose gated clock arrives 1.64 ns after the test stages'
+  clock;
 - the ECO stage (setup, hold and electrical repair on the routed
   parasitics, the scan inputs' shift-mode hold, names and overlaps) has not
   been run to its end, so the misses of signoff-1 that it repairs stay
