@@ -54,5 +54,6 @@ The kit's density deck (density.drc, run alone with KLayout) then finds no
 marker. Metal4 and Metal5 now stand within 3 points of the 60% global
 maximum, and the lowest Metal2 window within half a point of its 25%
 minimum, so both are watched on each new layout. The kit's maximum rule set
-was started on the refilled GDS to check the new fill's spacing; its result
-is in the next record that runs it.
+was started on the refilled GDS to check the new fill's spacing, and was
+stopped unfinished after about 70 minutes on two threads to free the cores,
+so the new fill's spacing and width are not yet checked by any deck.
