@@ -110,6 +110,26 @@ markers  42,905  19,926  18,324  847   128   80    35 to 13    5        0
 The wire length is 5.28 m (5.71 m before) with 538,826 vias. The antenna
 check after it found 442 nets, as many as on the earlier placement. The
 antenna rounds then took 442 nets (1,293 diodes), 76 nets (215 diodes) and
-15 nets (27 diodes), each routed back to 0 markers, and found 4 nets
-(5 diodes) for the fourth. The stage was in that round when this record was
-written, so the routed database and its extraction are not yet available.
+15 nets (27 diodes), 4 nets (5 diodes) and 2 nets (2 diodes), each routed
+back to 0 markers; the last check leaves 1 net. The stage took 3 hours 10
+minutes in all.
+
+Extracted with the platform's rules (the ECO stage's extraction) and timed
+one corner at a time with the committed functional constraints, before the
+ECO stage:
+
+===================== ================== ==================
+Figure                slow corner        fast corner
+===================== ================== ==================
+setup                 -1.849 ns,         +0.174 ns
+                      TNS -134.3 ns
+hold                  -0.161 ns          -0.108 ns
+output link setup     -0.083 ns          met
+in_ready setup        -0.479 ns          met
+===================== ================== ==================
+
+The worst setup paths now end at the decoder's status_data register; the
+routed design of signoff-1 read -5.27 ns and TNS -438.6 ns. The output link
+figure is before the ECO's 0.158 ns clock delay cell. 904 drivers carry no
+parasitics, among them the buffers with bracketed names that the ECO stage
+renames.

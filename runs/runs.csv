@@ -18,4 +18,4 @@ place-lanes,clock tree,-5.869,-1580.7,-2.217,-0.465,-0.5,,,not run,,,lanes seede
 grt-lanes,global route,-1.637,-290.7,-0.518,,,0,,not run,,,global route from place-lanes: 0 overflow in 2 min 41 s; worst paths from gated walk-slot box registers whose clock arrives 1.64 ns late
 grt-07b19ed,global route,-1.599,-245.1,-0.413,,,0,,not run,,,the flow of commit 07b19ed (seeds kept off hard blockages) to global route: 0 overflow; the database that build/flow holds
 drc-noeco,DRC of signoff-1's sealed GDS (3 jobs; stopped at 100 min),,,,,,,,density 31 (M2.j; M2Fil.h to M5Fil.h); front-end 0; wells 0; extra 1 to 4: 0; main not finished,,,fill bars along each metal's routing direction: the kit's density deck finds 0 on the refilled GDS
-route-lanes,detailed route (8 threads; not finished at the stop),,,,,,0,,0 markers after the first call (93 min); antenna rounds of 442 (1293 diodes), 76, 15 and 4 nets, each back to 0 markers,,,detailed routing of grt-lanes; 5.28 m of wire and 538826 vias after the first call
+route-lanes,detailed route (8 threads) and extraction,-1.849,-134.264,-0.161,,,0,,0 markers after the first call (93 min) and after antenna rounds of 442 (1293 diodes) 76 15 4 and 2 nets; 1 antenna net left,,,slow corner alone on extracted parasitics before the ECO; fast setup +0.174 and hold -0.108; output link -0.083; in_ready -0.479; 5.28 m of wire

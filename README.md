@@ -30,7 +30,7 @@ SIGNOFF FAIL, and every miss is listed in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | -5.27 ns, 711 of 22,777 endpoints (lane 1 spread into bank 2's channel); with the lanes apart -1.637 ns at global route (TNS -290.7 ns) and -0.085 ns after the tree | signoff-1; grt-lanes, place-lanes |
+| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | -5.27 ns, 711 of 22,777 endpoints (lane 1 spread into bank 2's channel); with the lanes apart -1.849 ns routed and extracted before the ECO (TNS -134.3 ns), -1.637 ns at global route | signoff-1; route-lanes, grt-lanes |
 | in_ready, 4 ns board delay into 8 pF | met at the link clock | -0.483 ns at slow (extracted, one corner); +0.065 ns after the tree with the lanes apart | route-detailed; place-lanes |
 | Output link, every edge within 1.2 ns of out_clk into 8 pF | met | setup -1.353 ns slow, -0.506 ns fast; hold -0.077 ns slow (out_data[3] clocked 1.24 ns late). With the output register strip, after the tree: setup -0.094 ns and hold +0.360 ns at slow, +0.255 ns and +0.552 ns at fast, before the ECO's 0.158 ns clock delay cell | signoff-1; place-lanes |
 | Input link window, 3.0 ns before to 1.5 ns after | met | setup +1.77 ns, hold +1.02 ns at the slow corner, after the tree | cts-output-registers |
@@ -72,11 +72,12 @@ Closed:
   the synchronizers' first stages no longer count for shift-mode hold.
 
 Open (signoff/pending holds each with its figure):
-- the new placement was in its last antenna rounds of detailed routing at
-  the end of the session, so it has no extracted timing yet; at global
-  route the worst setup paths (-1.64 ns) start at the walk-slot box
-  registers, whose gated clock arrives 1.64 ns after the test stages'
-  clock;
+- the new placement is routed (route-lanes, 0 markers) but not yet through
+  its ECO stage, the finish or a sign-off run; extracted, it reads -1.849 ns
+  setup at slow (decoder status_data) and -0.161 / -0.108 ns hold at slow
+  and fast. At global route the worst paths started at the walk-slot box
+  registers, whose gated clock arrives up to 1.64 ns after the test
+  stages' clock;
 - the ECO stage (setup, hold and electrical repair on the routed
   parasitics, the scan inputs' shift-mode hold, names and overlaps) has not
   been run to its end, so the misses of signoff-1 that it repairs stay
