@@ -536,9 +536,9 @@ clock tree       output link registers, capture branch, repair at the slow
                  and fast corners
 routing          global routing capacity, antenna repair after detailed
                  routing
-ECO              extraction, out_clk clock delay, electrical, setup and
-                 hold repair, overlaps and names, placement and routing of
-                 what changed, fill cells
+ECO              extraction, out_clk clock delay, capture branch, sizing for
+                 slew, reset trees, setup and hold repair, overlaps, names,
+                 placement and routing of what changed, antennas, fill cells
 finish           extraction, GDS, then the seal ring and fill
 ================ ============================================================
 
@@ -576,12 +576,41 @@ also frees the fixed registers that overlap a neighbour after their
 resizing at the tree, and renames the buffers beside the output registers,
 whose bracketed names a SPEF reader takes for bus indices.
 
+The ECO's setup and electrical repairs size cells and swap pins only, and
+only its hold repair adds buffers, each beside its load. The timer has routed parasitics for the nets as routed,
+while a net that a repair creates has none until it is routed, so
+buffering looks free there. In the first run of the stage the resizer's
+electrical repair put 324 buffers on 238 nets and the session read
++0.004 ns after setup repair, while the extracted result read -2.963 ns, on
+a smallest-size buffer placed beside the driver of a 2 mm net. The
+electrical misses are therefore repaired by giving each violating driver
+the largest cell of its function up to size 8, which keeps its net's
+parasitics valid. On the routed database of route-lanes that took the slew
+and capacitance misses from 734 pins to 100, of which 78 are pads, whose
+board load sign-off exempts, with the worst setup slack unchanged.
+
 Setup is repaired there on the routed parasitics. in_ready is left out,
 since with both corners loaded it reads about 0.5 ns worse than at either
 corner alone. The hold repair also takes the scan inputs: in shift
 mode the tester holds scan_in for 1.0 ns after the clock edge, while the
 first flop of a chain sits up to 3.5 ns of clock tree away, and the
 functional constraints give those paths no hold relation.
+
+Two more changes come from the routed timing. The link clock mux drove the
+capture branch's buffer beside it and two roots of the link tree about
+1 mm away, and the routed net's 0.76 ns slew put in_ready 0.5 ns late, so
+the far roots now hang on a buffer beside the mux. The reset trees were
+built by the flow's fanout repair from the smallest buffer, since in
+functional mode they have a whole core period plus the capture clock's
+latency, and they came out about 8.4 ns long. In shift mode rst_n drives
+them through the test bypass with 8.0 ns from the pad, so the ECO holds
+them to that bound, counted from the reset registers' clock pins, less the
+pad and bypass delay (0.5 ns) and 0.2 ns of margin. This bound serves the
+repair only and is not part of the sign-off constraints.
+
+The rerouted nets bring new antenna misses (68 nets in the first run of
+the stage), so the ECO adds diodes and routes them in up to five rounds
+before the fill cells go in.
 
 The seal ring and fill are added to the GDS by flow/scripts/seal_fill.py:
 the kit's seal ring cell at the die edge, Activ and GatPoly fill in tiles

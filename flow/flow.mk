@@ -73,6 +73,10 @@ route: grt
 	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_route.odb; \
 	  cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc'
 
+# The ECO's own settings reach its script through the environment. They stay out of the flow's configuration, so
+# that the earlier stages' keys do not depend on them.
+include flow/settings/eco.mk
+
 # The ECO stage extracts the routed database in a session of its own, then changes, places and reroutes what
 # its script names (flow/scripts/eco.tcl).
 eco: route

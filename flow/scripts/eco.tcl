@@ -79,6 +79,39 @@ if {[env_var_exists_and_non_empty ECO_OUT_CLK_DELAY_CELL]} {
   puts "ECO: $::env(ECO_OUT_CLK_DELAY_CELL) in front of $pin_name"
 }
 
+# CAPTURE BRANCH
+# The link clock mux drives the capture branch's buffer beside it and two roots of the link tree, each about
+# 1 mm away. Routed, that net reads 0.24 pF, and its 0.76 ns slew makes the capture branch, and with it in_ready,
+# about 0.5 ns later than after the tree. The far loads move behind a buffer beside the mux, so the mux itself
+# drives two short pins.
+set mux [$block findInst u_core/u_clock_reset/link_mux/mux]
+if {$mux eq "NULL"} {
+  utl::error FLW 77 "No link clock mux."
+}
+set link_net [[$mux findITerm X] getNet]
+set far_loads {}
+foreach iterm [$link_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "u_core/u_clock_reset/capture_buffer/buffer"} {
+    lappend far_loads $iterm
+  }
+}
+if {[llength $far_loads] != 2} {
+  utl::error FLW 78 "The link clock mux drives [llength $far_loads] loads besides the capture branch, expected 2."
+}
+set root_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] eco_link_root]
+set root_net [odb::dbNet_create $block eco_link_root_clock]
+$root_net setSigType CLOCK
+foreach iterm $far_loads {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$root_buffer findITerm A] connect $link_net
+[$root_buffer findITerm X] connect $root_net
+lassign [$mux getLocation] x y
+$root_buffer setLocation $x $y
+$root_buffer setPlacementStatus PLACED
+puts "ECO: sg13g2_buf_16 in front of the link tree roots"
+
 # NAMES
 # The buffers beside the output registers were named after their port, brackets and all, and a SPEF reader then
 # takes the bracket for a bus index and leaves 56 nets around them without parasitics. They are renamed.
@@ -90,22 +123,110 @@ foreach inst [$block getInsts] {
 }
 
 # ELECTRICAL
-# Slew, capacitance and fanout with the routed parasitics. The pads' own board load is Liberty-exempt in sign-off
-# ([[timing.macro_pin]]) and no cell can be put on a pad's output, so the pads are kept out.
+# Slew and capacitance misses are repaired by sizing only. On this database the timer has routed parasitics for
+# the nets as routed, and a net that a repair creates has none until it is routed, so buffering looks free. In
+# the first run of this stage repair_design put 324 buffers on 238 nets, the session then read +0.004 ns after
+# setup repair, and the extracted result read -2.963 ns, on a buffer of the smallest size that the repair had put
+# beside the driver of a 2 mm net. A larger cell of the same function keeps each net's routed parasitics valid.
+# The pads, the macros and clock nets are left alone: the pads' board load is Liberty-exempt in sign-off
+# ([[timing.macro_pin]]), and the tree's cells were sized by its builder.
 foreach inst [$block getInsts] {
   if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
   }
 }
-repair_design -slew_margin 0 -cap_margin 0
+
+proc eco_violating_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [sta::net_driver_pins $net] {
+      set iterm [sta::sta_to_db_pin $driver]
+      if {$iterm ne "NULL" && $iterm ne ""} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+
+# The largest size of the same cell up to 8, for example sg13g2_buf_1 to sg13g2_buf_8.
+proc eco_larger_master {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+_)([0-9]+)$} [$master getName] -> family size]} {
+    return ""
+  }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp "^${family}(\[0-9\]+)\$" [$candidate getName] -> candidate_size]
+          && $candidate_size > $size && $candidate_size <= 8} {
+        set best $candidate
+        set size $candidate_size
+      }
+    }
+  }
+  return $best
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set resized 0
+  foreach inst [eco_violating_drivers] {
+    set master [$inst getMaster]
+    if {[$inst isDoNotTouch] || [$master isBlock] || [$master isPad]} {
+      continue
+    }
+    set clock_net 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_net 1
+      }
+    }
+    set larger [eco_larger_master $master]
+    if {$clock_net || $larger eq ""} {
+      continue
+    }
+    $inst swapMaster $larger
+    incr resized
+  }
+  puts "ECO: electrical round $round resized $resized drivers"
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $::env(REPORTS_DIR)/5_5_eco_electrical.rpt
 
 # SETUP
 # With both corners in one session in_ready reads about 0.5 ns worse than at either corner alone, so its path
 # is left out of this repair, as the output link's are in the stage's constraints. Both are judged one corner
 # at a time (make port-report) and by sign-off.
 set_false_path -to [get_ports in_ready]
+
+# RESET TREES
+# In shift mode rst_n reaches every flop's reset pin through the test bypass, with 8.0 ns from the pad
+# (flow/sdc/shift.sdc). The functional constraints time the same trees from the reset registers over a whole
+# core period plus the capture clock's latency, so the flow left them about 8.4 ns long, built of the smallest
+# buffer. Here they are held to the shift bound, counted from the registers' clock pins, less the pad and the
+# bypass gate (about 0.5 ns more than the registers' clock-to-output at slow), less 0.2 ns of margin.
+set reset_registers [get_cells {u_core/u_clock_reset/core_reset_sync/q* u_core/u_clock_reset/link_reset_sync/q*
+  u_core/u_clock_reset/walk_release*}]
+if {[llength $reset_registers] != 3} {
+  utl::error FLW 76 "Found [llength $reset_registers] reset registers, expected 3."
+}
+set_max_delay -ignore_clock_latency 7.3 -from $reset_registers
+
+# Only cell sizes and pin order change, so every net keeps its routed parasitics.
 if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
 
 # SCAN INPUTS
@@ -246,10 +367,22 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$route_args
+
+# ANTENNAS
+# The rerouted nets come back with new antenna misses (68 nets in the first run of this stage), so diodes are
+# added and routed in the same rounds as at detailed routing, before the fill cells take the room.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+puts "ECO: $antenna_rounds antenna rounds"
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-check_antennas
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
 
 puts "ECO: after the changes, estimated on the rerouted nets"
 report_worst_slack -max -digits 3
