@@ -19,3 +19,5 @@ grt-lanes,global route,-1.637,-290.7,-0.518,,,0,,not run,,,global route from pla
 grt-07b19ed,global route,-1.599,-245.1,-0.413,,,0,,not run,,,the flow of commit 07b19ed (seeds kept off hard blockages) to global route: 0 overflow; the database that build/flow holds
 drc-noeco,DRC of signoff-1's sealed GDS (3 jobs; stopped at 100 min),,,,,,,,density 31 (M2.j; M2Fil.h to M5Fil.h); front-end 0; wells 0; extra 1 to 4: 0; main not finished,,,fill bars along each metal's routing direction: the kit's density deck finds 0 on the refilled GDS
 route-lanes,detailed route (8 threads) and extraction,-1.849,-134.264,-0.161,,,0,,0 markers after the first call (93 min) and after antenna rounds of 442 (1293 diodes) 76 15 4 and 2 nets; 1 antenna net left,,,slow corner alone on extracted parasitics before the ECO; fast setup +0.174 and hold -0.108; output link -0.083; in_ready -0.479; 5.28 m of wire
+eco-lanes-1,ECO on route-lanes (8 threads) and extraction,-2.963,-141.612,-0.091,,,0,,0 router markers; 68 antenna nets left (not repaired by the stage then),,,ECO as of commit 04dca7f: repair_design buffering read +0.004 ns in session; extracted one corner at a time it read -2.963 ns (new nets had no parasitics in the session); fast setup +0.174 and hold -0.097
+eco-lanes-2,ECO on route-lanes (8 threads) finish and extraction,-0.362,-5.607,-0.098,,,0,,0 router markers; 0 antenna nets after 3 rounds (37 6 2 nets),71483,1.381,ECO of commit 50399ba (sizing only; reset trees; capture branch; out_clk delay; antenna rounds); slow hold +0.066; fast setup +0.216; shift recovery from rst_n +0.882; per-bank slack all positive (0.400 to 5.910 ns)

@@ -26,12 +26,47 @@ if {$spef ne ""} {
 }
 
 # A SPEF whose net names do not match the database is read without an error, so its coverage is checked here.
-sta::with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# A driver whose net has no load (a dummy load on a clock leaf, an unused macro output) carries no timing, so only
+# drivers with a load pin or an output port on their net count.
+sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   error "parasitic annotation report not understood: $annotation"
 }
+set names {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name ne "" && ![string match Found* $name]} {
+    lappend names $name
+  }
+}
+if {[llength $names] != $listed} {
+  error "parasitic annotation report lists [llength $names] drivers, not $listed"
+}
+set unannotated 0
+foreach name $names {
+  # The report prints some names with their brackets escaped and some without.
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$driver ne ""} {
+    set net [get_nets -quiet -of_objects $driver]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "unannotated driver $name not found"
+  }
+  if {$net eq "" || $net eq "NULL"} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  set ports [get_ports -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $loads] || [llength $ports]} {
+    incr unannotated
+  }
+}
 set nets [llength [get_nets -hierarchical *]]
-puts "Unannotated drivers $unannotated of $nets nets"
+puts "Unannotated drivers with a load: $unannotated of $nets nets ($listed listed in all)"
 if {$unannotated > $nets / 100} {
   error "more than 1% of the nets carry no parasitics"
 }
