@@ -30,46 +30,19 @@ PARALLEL_RUN = 50.0       # um, TM2.bR: only runs longer than this
 # DATABASE SUMMARY (runs inside openroad -python)
 
 def wire_shapes(odb, wire):
-    """Yields (layer, box in DBU) for each segment, via and patch of a routed wire."""
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    codes = odb.dbWireDecoder
-    layer = None
-    half = 0
-    point = None
-    while True:
-        code = decoder.next()
-        if code == codes.END_DECODE:
-            return
-        if code in (codes.PATH, codes.JUNCTION, codes.SHORT, codes.VWIRE):
-            layer = decoder.getLayer()
-            half = layer.getWidth() // 2
-            point = None
-            if code == codes.JUNCTION:
-                junction = wire.getCoord(decoder.getJunctionValue())
-                point = (junction[0], junction[1])
-        elif code == codes.RULE:
-            rule = decoder.getRule()
-            half = max(half, rule.getWidth() // 2)
-        elif code in (codes.POINT, codes.POINT_EXT):
-            values = decoder.getPoint() if code == codes.POINT else decoder.getPoint_ext()
-            x, y = values[0], values[1]
-            reach = max(half, values[2]) if code == codes.POINT_EXT else half
-            start = point or (x, y)
-            yield layer.getName(), [min(start[0], x) - reach, min(start[1], y) - reach,
-                                    max(start[0], x) + reach, max(start[1], y) + reach]
-            point = (x, y)
-        elif code in (codes.VIA, codes.TECH_VIA) and point:
-            via = decoder.getVia() if code == codes.VIA else decoder.getTechVia()
-            box = via.getBBox()
-            yield via.getName(), [point[0] + box.xMin(), point[1] + box.yMin(),
-                                  point[0] + box.xMax(), point[1] + box.yMax()]
-            layer = decoder.getLayer()
-            half = layer.getWidth() // 2
-        elif code == codes.RECT and point:
-            offsets = decoder.getRect()
-            yield layer.getName(), [point[0] + offsets[0], point[1] + offsets[1],
-                                    point[0] + offsets[2], point[1] + offsets[3]]
+    """Yields (layer or via, box in DBU) for each segment, via and patch of a routed wire."""
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                name = (shape.getTechVia() or shape.getVia()).getName()
+            else:
+                name = shape.getTechLayer().getName()
+            yield name, [shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()]
 
 
 def dump(odb_path, keep_out_size, out_path):
