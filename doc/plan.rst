@@ -615,7 +615,12 @@ before the fill cells go in.
 The seal ring and fill are added to the GDS by flow/scripts/seal_fill.py:
 the kit's seal ring cell at the die edge, Activ and GatPoly fill in tiles
 kept 1.5 um from every cell outline, and metal fill on each layer that is
-under its density limit, kept out of macros, pads and the keep-out.
+under its density limit, kept out of macros, pads and the keep-out. The
+metal fill's later stages are fitted to each remaining piece on its own, so
+bars of two pieces that meet at a wire's end can come closer than the fill
+spacing. The kit's deck found 57 such pairs on the GDS of signoff-2
+(M2Fil.b to M5Fil.b), and the fill step now removes the later bar of every
+pair under 0.6 um (179 bars on that layout, 150 of them on Metal2).
 
 The project's own checks on the final layout are scripts/check_layout.py
 (utilization, the keep-out, current density against the technology LEF,

@@ -21,3 +21,5 @@ drc-noeco,DRC of signoff-1's sealed GDS (3 jobs; stopped at 100 min),,,,,,,,dens
 route-lanes,detailed route (8 threads) and extraction,-1.849,-134.264,-0.161,,,0,,0 markers after the first call (93 min) and after antenna rounds of 442 (1293 diodes) 76 15 4 and 2 nets; 1 antenna net left,,,slow corner alone on extracted parasitics before the ECO; fast setup +0.174 and hold -0.108; output link -0.083; in_ready -0.479; 5.28 m of wire
 eco-lanes-1,ECO on route-lanes (8 threads) and extraction,-2.963,-141.612,-0.091,,,0,,0 router markers; 68 antenna nets left (not repaired by the stage then),,,ECO as of commit 04dca7f: repair_design buffering read +0.004 ns in session; extracted one corner at a time it read -2.963 ns (new nets had no parasitics in the session); fast setup +0.174 and hold -0.097
 eco-lanes-2,ECO on route-lanes (8 threads) finish and extraction,-0.362,-5.607,-0.098,,,0,,0 router markers; 0 antenna nets after 3 rounds (37 6 2 nets),71483,1.381,ECO of commit 50399ba (sizing only; reset trees; capture branch; out_clk delay; antenna rounds); slow hold +0.066; fast setup +0.216; shift recovery from rst_n +0.882; per-bank slack all positive (0.400 to 5.910 ns)
+cts-bufdist-200,global route (4 threads),-1.480,-218.454,-0.394,,,0,,not run,,,main's placement (commit 5954e15) with CTS_BUF_DISTANCE 200 in place of 100: clock latency 0.2 to 0.3 ns shorter; against grt-07b19ed (-1.599 TNS -245.1 hold -0.413); not taken into main yet (main's routing of the old tree was under way)
+route-main,detailed route (6 threads) and extraction,-1.117,-102.918,-0.139,,,0,,0 markers after the first call (10 passes) and after antenna rounds of 89 18 and 1 nets; 0 antenna nets,,,main's own flow (commit 5954e15 keys; placement of 07b19ed) in build/flow; 5.32 m of wire and 531549 vias in 3 h 48 min; slow corner alone on the platform's extraction before the ECO; fast setup +0.189 and hold -0.152

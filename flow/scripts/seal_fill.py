@@ -228,6 +228,7 @@ def fill(name, blocks, fill_space):
     processor.execute(f"{name} fill area")
 
     # Stages
+    stage_cells = {}
     for stage, (shapes, pitch_x, pitch_y) in enumerate(stages):
         cell = layout.create_cell(f"twe_chip_fill_{name}_{stage}")
         for (number, datatype), left, bottom, width, height in shapes:
@@ -241,6 +242,34 @@ def fill(name, blocks, fill_space):
         print(f"{name} stage {stage + 1}: {count} fill cells on a {pitch_x} x {pitch_y} um pitch")
         free = remaining + unfilled
         origin = None
+        stage_cells[cell.cell_index()] = stage
+
+    # CLOSE PIECES
+    # A stage after the first is fitted to each remaining piece on its own, so the bars of two pieces that meet at
+    # a wire's end can come closer than the fill rules allow (M2Fil.b, 0.42 um, broken 50 times on Metal2 of the
+    # first sealed GDS of this fill). Of each such pair the bar of the later stage, or either bar of one stage,
+    # is removed.
+    if len(stages) > 1:
+        number, datatype = stages[0][0][0][0]
+        fills = pya.Region(shapes_outside(number, datatype, hard_cells))
+        close = fills.space_check(um(fill_space))
+        removed = 0
+        for pair in close.each():
+            box = pair.bbox().enlarged(1, 1)
+            for inst in list(top.each_touching_inst(box)):
+                if inst.cell_index in stage_cells and inst.is_regular_array():
+                    inst.explode()
+            pieces = [inst for inst in top.each_touching_inst(box)
+                      if inst.cell_index in stage_cells and inst.bbox().touches(box)]
+            if len(pieces) < 2:
+                continue
+            pieces.sort(key=lambda inst: stage_cells[inst.cell_index])
+            pieces[-1].delete()
+            removed += 1
+        left = pya.Region(shapes_outside(number, datatype, hard_cells)).space_check(um(fill_space)).count()
+        print(f"{name}: {close.count()} fill pairs under {fill_space} um, {removed} bars removed, {left} pairs left")
+        if left:
+            raise SystemExit(f"{name}: {left} fill pairs under {fill_space} um after the removal")
     report(f"{name} fill")
 
 

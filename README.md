@@ -8,42 +8,45 @@ SRAM banks and return each group's interaction list over a 32-bit DDR output
 link. The chip is built in IHP SG13G2 with OpenROAD-flow-scripts as one flat
 level, twe_chip, with its pad ring for a 100-lead QFN, at 118 MHz.
 
-![Layout after the clock tree](runs/tree-lanes.png)
+![Routed and filled layout](runs/route-lanes.png)
 
-The full chip after the clock tree (run grt-07b19ed, cells shown): 92
-pads, the eight node-bank macros in four pairs in the south half with their
-register channels, the two list-buffer macros in the north, the two lanes
-side by side between them, the output register strip along the east and
-north edges, and the 350 um keep-out in the north-east corner.
+The full chip as signed off in run signoff-2 (cells shown, fill cells
+included): 92 pads, the eight node-bank macros in four pairs in the south
+half with their register channels, the two list-buffer macros in the north,
+the two lanes side by side between them, the output register strip along
+the east and north edges, and the 350 um keep-out in the north-east corner.
 
 ## Targets and results
 
 Bench figures are from `signoff run signoff/twe_chip.toml --only
 lock,design,bench` on commit a5a621b. Sign-off figures are from run
-signoff-1, the first full `signoff run` on a routed, sealed GDS (commit
-f5e6575 for the flow, on the database of route-detailed before its ECO
-stage; runs/signoff-1.rst). The floorplan and placement have been redone
-since (runs/place-2.rst): figures from that line of runs are marked
-grt-lanes and come from the tree and the global route of commit 157763b,
-with estimated parasitics. The chip is not signed off: signoff-1 ends
-SIGNOFF FAIL, and every miss is listed in signoff/pending.
+signoff-2, a full `signoff run` on the routed, sealed and filled GDS of the
+lanes-apart placement (runs/signoff-2.rst). That database was built by the
+flow of commit 157763b through routing (route-lanes) and by the ECO stage
+of commit 50399ba (eco-lanes-2). Main's own placement differs from it only
+by the seed rule of commit 07b19ed, and its routing had not reached the ECO
+stage when this was written. Figures marked eco-lanes-2 come from the
+flow's own extraction, one corner per session. The chip is not signed off:
+signoff-2 ends SIGNOFF_VERDICT, and every miss is listed in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | -5.27 ns, 711 of 22,777 endpoints (lane 1 spread into bank 2's channel); with the lanes apart -1.849 ns routed and extracted before the ECO (TNS -134.3 ns), -1.637 ns at global route | signoff-1; route-lanes, grt-lanes |
-| in_ready, 4 ns board delay into 8 pF | met at the link clock | -0.483 ns at slow (extracted, one corner); +0.065 ns after the tree with the lanes apart | route-detailed; place-lanes |
-| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | setup -1.353 ns slow, -0.506 ns fast; hold -0.077 ns slow (out_data[3] clocked 1.24 ns late). With the output register strip, after the tree: setup -0.094 ns and hold +0.360 ns at slow, +0.255 ns and +0.552 ns at fast, before the ECO's 0.158 ns clock delay cell | signoff-1; place-lanes |
-| Input link window, 3.0 ns before to 1.5 ns after | met | setup +1.77 ns, hold +1.02 ns at the slow corner, after the tree | cts-output-registers |
-| Hold, fast corner | >= 0 with 50 ps uncertainty | -0.563 ns, 46 endpoints (output link scan path); -0.518 ns at global route with the lanes apart, before the ECO's hold repair | signoff-1; grt-lanes |
-| Bank request and return slack, each bank | positive at one latency, routed | not yet on a routed design; at global placement request -0.26 to -3.75 ns, return +2.85 to +4.02 ns | bank_slack.tcl on place-eb50f9e |
+| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | -0.882 ns, 328 of 22,783 endpoints, TNS -82.0 ns (lane 1 box select into the first test stage); -0.362 ns, TNS -5.6 ns with the flow's extraction. signoff-1 on the earlier placement: -5.27 ns | signoff-2; eco-lanes-2 |
+| in_ready, 4 ns board delay into 8 pF | met at the link clock | met; +0.123 ns at slow with the flow's extraction (-0.479 ns before the ECO's capture branch buffer) | signoff-2; eco-lanes-2 |
+| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | setup -0.009 ns at slow (out_data[24], 1 of 38), hold met; port skew met | signoff-2 |
+| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-2 |
+| Hold, fast corner | >= 0 with 50 ps uncertainty | -0.067 ns, one endpoint (group_box[161] into a slot's box_word[161]); -0.004 ns typical | signoff-2 |
+| Scan shift at 20 MHz | met | recovery from rst_n met (-0.447 ns in signoff-1); hold from scan_in met (-1.92 ns in signoff-1); port skew 1.73 ns against 1.5 ns at the chain end ready_sample | signoff-2 |
+| Bank request and return slack, each bank | positive at one latency, routed | request +0.400 to +1.091 ns, return +3.138 to +3.983 ns, SRAM read +1.333 to +1.475 ns; every column positive | make bank-slack on eco-lanes-2 |
 | Bank read latency | at most 4 cycles, same for every bank | 4 in every bank | bench test=workload |
 | Skip loop | at most 7 cycles | 7 | bench test=workload |
 | Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | bench test=workload |
 | Core utilization | 52% at the outline | 52.97% at global placement | place-lanes |
-| Cells | about 30,000 | 35,380 flat count with two lanes; 72,279 after the tree with scan, repair and 2,596 hold buffers | synthesis-lanes-3, cts-output-buffers |
-| Routing | no overflow, no marker | 0 overflowed gcells at global route with the lanes apart (58 before); detailed routing of that placement at 0 router markers after its first call, antenna rounds of 442, 76, 15 and 4 nets, each routed to 0 markers; 0 router markers and 0 antenna nets after five antenna rounds on the earlier placement | grt-lanes; route-detailed |
-| Static IR drop | at most 3% per rail | not measured: the power run stopped on the SPEF names of 30 buffers | signoff-1 |
-| DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26). DRC of that GDS: Metal2 density 29.98% against 35% and 30 windows under 25%; front-end, well and four extra-rule decks clean; the main deck did not finish. With the fill along each metal's routing direction the kit's density deck finds no marker on the same routed layout | signoff-1, drc-noeco |
+| Cells | about 30,000 | 35,380 flat count with two lanes; 71,483 in the final layout with scan, the clock trees, repair and hold buffers (1.381 mm2), plus 1,645 antenna diodes | synthesis-lanes-3, eco-lanes-2 |
+| Routing | no overflow, no marker | 0 overflowed gcells; 0 router markers; 0 antenna nets after the ECO's three antenna rounds | grt-lanes, eco-lanes-2 |
+| Static IR drop | at most 3% per rail | VDD 0.87%, VSS 0.70%, fed at the six supply pad pairs | signoff-2 |
+| Electrical | within Liberty's limits | 72 slew and 90 capacitance pins over at slow (1,246 and 237 in signoff-1) | signoff-2 |
+| DRC, LVS, sealed and filled GDS | clean | DRC_LVS_RESULT | signoff-2 |
 
 ## Status
 
@@ -55,7 +58,7 @@ Closed:
 - RTL of every unit at full size, LANES = 2, and the top-level testbench
   with twelve runs; coverage (90% bar) and mutants (28 of 30, 20 of 20 in
   control logic) are in the landing checks; gate-level simulation passes
-  every run on the synthesized and the final netlist (signoff-1);
+  every run on the synthesized and the final netlist (signoff-2);
 - RTL freeze at commit 3278426, with the die (2,950 x 2,950 um) and the
   core (2,229.60 x 2,226.42 um at 360.00, 362.88) fixed (runs/freeze.rst);
 - the flow from synthesis to a routed, sealed and filled GDS, each stage
@@ -69,30 +72,43 @@ Closed:
 - metal fill along each layer's routing direction, which meets every
   density rule of the kit's deck on the routed layout of signoff-1;
 - clock-domain crossings listed with their schemes (crossings 6 of 6);
-  the synchronizers' first stages no longer count for shift-mode hold.
+  the synchronizers' first stages no longer count for shift-mode hold;
+- the ECO stage on the routed database (runs/eco-1.rst): sizing for slew
+  and setup, the reset trees held to the shift mode's bound, a buffer that
+  takes the link tree's far roots off the capture branch, hold repair with
+  the scan inputs, antenna rounds. In signoff-2 this closed the placement
+  overlaps, the SPEF names, power and IR drop, the output link's hold and
+  port skew, removal, shift-mode recovery and the scan inputs' hold;
+- the per-bank request and return slack table on the routed and extracted
+  layout, positive for every bank;
+- the project's own layout checks (scripts/check_layout.py) on the final
+  layout of eco-lanes-2: utilization 59.40% (52.0% at placement), keep-out
+  clear, current density at 0.925 of the technology LEF's DC limit, TM2.bR
+  clear; no SDC limits clock-path slew, so that check does not apply.
 
 Open (signoff/pending holds each with its figure):
-- the new placement is routed (route-lanes, 0 markers) but not yet through
-  its ECO stage, the finish or a sign-off run; extracted, it reads -1.849 ns
-  setup at slow (decoder status_data) and -0.161 / -0.108 ns hold at slow
-  and fast. At global route the worst paths started at the walk-slot box
-  registers, whose gated clock arrives up to 1.64 ns after the test
-  stages' clock;
-- the ECO stage (setup, hold and electrical repair on the routed
-  parasitics, the scan inputs' shift-mode hold, names and overlaps) has not
-  been run to its end, so the misses of signoff-1 that it repairs stay
-  listed: output link window and port skew, fast-corner hold, slew and
-  capacitance, overlaps, SPEF names and with them power and IR drop;
-- shift mode: hold from scan_in into the first flop of each chain
-  (-1.92 ns), which the ECO's hold repair now covers, and bank write data
-  into the macros (-0.25 ns); recovery from rst_n (-0.447 ns), whose reset
-  tree to the 11,000 flops takes about 8.5 ns against the 8 ns bound that
-  the locked limits allow;
+- setup at slow, -0.882 ns over 328 endpoints in sign-off, all in the
+  lanes' first test stage and the box select before it. The register tree
+  puts some capture registers 0.49 ns before their launch registers, and
+  sign-off's parasitics read about 10% more wire capacitance than the
+  flow's extraction, which puts the same database at -0.362 ns. The ECO
+  stage repairs by sizing alone and runs once; a second round on sign-off's
+  parasitics has not been written;
+- one hold path at fast (-0.067 ns) and one output link bit at slow
+  (-0.009 ns);
+- 72 slew and 90 capacitance misses at slow, mostly drivers with no larger
+  size (hold delay cells) or nets that read under their limit with the
+  flow's extraction;
+- clocks: slew at 65 clock pins of the bank 3 data registers (383 ps
+  typical against 150 ps), and in shift mode the port skew of the chain end
+  ready_sample (1.73 ns against 1.5 ns), a link-domain flop whose clock
+  comes through the test clock mux. Ending every chain in the core domain
+  needs a second lockup latch and a new stitch, which has not been done;
 - the 66 signal ports stand on the bond pads' TopMetal2, which the locked
   top routing layer (Metal5) counts;
-- DRC of a complete sealed GDS with the new fill, the project's own layout
-  checks (scripts/check_layout.py) and the per-bank slack table on a routed
-  layout;
+- DRC_OPEN_TEXT
+- main's own placement (seed rule of 07b19ed) has been routed but not yet
+  taken through the ECO stage and a sign-off run;
 - mutant survivors: dispatch rotation (lane 0 first) and the prefetch
   upgrade's timing. Both change only choices that the interface note leaves
   free (which lane takes a group, the order of contending requests), and
