@@ -31,8 +31,8 @@ clocks                        output port skew 1.24 ns; clock pin slew 383 ps
 placement overlaps            2 pairs                   none
 SPEF names, power, IR drop    stopped                   pass; VDD 0.87%,
                                                         VSS 0.70%
-antenna, LVS                  pass                      ANTENNA_LVS
-DRC                           unfinished                DRC_ROW
+antenna, LVS                  pass                      pass
+DRC                           unfinished                see below
 ============================= ========================= =========================
 
 Every other check passed in both runs: lock, design, size, structure,
@@ -75,3 +75,35 @@ What is left
   a link-domain flop, 1.73 ns from the mean of the scan port registers (at
   most 1.5 ns).
 - Routing: the 66 signal ports on the bond pads' TopMetal2 (locked limit).
+
+DRC and LVS
+-----------
+
+LVS passed, 26 of 26 items (2,905 s into the run). Of the DRC decks, the
+density, front-end, well and four of the six extra-rule decks found no
+marker. The back-end deck found 1,283 markers, all of the kit's recommended
+pad exit-length rules::
+
+    784 Pad.fR_M2   6.9. Pad.fR_M2 : Min. recommended M2 exit length is 7.0 um
+    131 Pad.fR_TM2
+     92 each of Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1
+
+Each is a strip of 4 um at a bond pad's inner edge (for example x 343 to
+413 um, y 143 to 147 um on the south edge), outside the core. One
+extra-rule deck found 57 fill-spacing markers::
+
+     50 M2Fil.b   Min. Metal2:filler space = 0.42
+      5 M4Fil.b
+      1 M3Fil.b
+      1 M5Fil.b
+
+At one of them (992.6, 2244.2 um) two bars of the metal fill's second stage
+stand 0.24 um apart corner to corner, one on each side of a wire's end.
+That stage is fitted to each remaining piece on its own, so bars of two
+pieces are not spaced against each other. The fill step now removes the
+later bar of every pair under 0.6 um and stops if a pair is left: on the
+same layout it removed 150 bars on Metal2, 20 on Metal3, 8 on Metal4 and 1
+on Metal5, and Metal2 stays at 37.4% with its lowest window at 25.5%.
+
+The last extra-rule deck was still running after 100 minutes when the
+session ended, so the run printed no verdict.

@@ -10,7 +10,7 @@ level, twe_chip, with its pad ring for a 100-lead QFN, at 118 MHz.
 
 ![Routed and filled layout](runs/route-lanes.png)
 
-The full chip as signed off in run signoff-2 (cells shown, fill cells
+The full chip as judged in run signoff-2 (cells shown, fill cells
 included): 92 pads, the eight node-bank macros in four pairs in the south
 half with their register channels, the two list-buffer macros in the north,
 the two lanes side by side between them, the output register strip along
@@ -24,10 +24,12 @@ signoff-2, a full `signoff run` on the routed, sealed and filled GDS of the
 lanes-apart placement (runs/signoff-2.rst). That database was built by the
 flow of commit 157763b through routing (route-lanes) and by the ECO stage
 of commit 50399ba (eco-lanes-2). Main's own placement differs from it only
-by the seed rule of commit 07b19ed, and its routing had not reached the ECO
-stage when this was written. Figures marked eco-lanes-2 come from the
+by the seed rule of commit 07b19ed; it is routed (route-main, -1.117 ns at
+slow before its ECO) but not yet through the ECO stage. Figures marked eco-lanes-2 come from the
 flow's own extraction, one corner per session. The chip is not signed off:
-signoff-2 ends SIGNOFF_VERDICT, and every miss is listed in signoff/pending.
+signoff-2 had not printed its verdict when this was written, since one
+extra-rule DRC deck was still running after 100 minutes while every other
+check had ended. Every miss that it found is listed in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,7 +48,7 @@ signoff-2 ends SIGNOFF_VERDICT, and every miss is listed in signoff/pending.
 | Routing | no overflow, no marker | 0 overflowed gcells; 0 router markers; 0 antenna nets after the ECO's three antenna rounds | grt-lanes, eco-lanes-2 |
 | Static IR drop | at most 3% per rail | VDD 0.87%, VSS 0.70%, fed at the six supply pad pairs | signoff-2 |
 | Electrical | within Liberty's limits | 72 slew and 90 capacitance pins over at slow (1,246 and 237 in signoff-1) | signoff-2 |
-| DRC, LVS, sealed and filled GDS | clean | DRC_LVS_RESULT | signoff-2 |
+| DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26). DRC: no marker from the density, front-end, well and four extra-rule decks; 1,283 markers of the kit's recommended pad exit-length rules (Pad.fR), each a strip at a bond pad's inner edge; 57 fill-spacing markers (M2Fil.b to M5Fil.b), whose bars the fill step now removes (179 bars); one extra-rule deck unfinished | signoff-2 |
 
 ## Status
 
@@ -69,8 +71,8 @@ Closed:
   for the banks' own cells, with the bank data registers under their SRAM
   pins; a 50 um strip for the output registers level with their pads;
   global route without overflow;
-- metal fill along each layer's routing direction, which meets every
-  density rule of the kit's deck on the routed layout of signoff-1;
+- metal fill along each layer's routing direction: the density deck of
+  signoff-2 finds no marker;
 - clock-domain crossings listed with their schemes (crossings 6 of 6);
   the synchronizers' first stages no longer count for shift-mode hold;
 - the ECO stage on the routed database (runs/eco-1.rst): sizing for slew
@@ -106,7 +108,11 @@ Open (signoff/pending holds each with its figure):
   needs a second lockup latch and a new stitch, which has not been done;
 - the 66 signal ports stand on the bond pads' TopMetal2, which the locked
   top routing layer (Metal5) counts;
-- DRC_OPEN_TEXT
+- DRC: the recommended pad exit-length rules (Pad.fR, 1,283 markers at the
+  bond pads' inner edges), and the one extra-rule deck of signoff-2 that
+  had not finished. The fill step's new removal of close bars has been run
+  on the same layout (0 pairs left under 0.6 um) but not yet through the
+  kit's deck;
 - main's own placement (seed rule of 07b19ed) has been routed but not yet
   taken through the ECO stage and a sign-off run;
 - mutant survivors: dispatch rotation (lane 0 first) and the prefetch
