@@ -23,4 +23,4 @@ eco-lanes-1,ECO on route-lanes (8 threads) and extraction,-2.963,-141.612,-0.091
 eco-lanes-2,ECO on route-lanes (8 threads) finish and extraction,-0.362,-5.607,-0.098,,,0,,0 router markers; 0 antenna nets after 3 rounds (37 6 2 nets),71483,1.381,ECO of commit 50399ba (sizing only; reset trees; capture branch; out_clk delay; antenna rounds); slow hold +0.066; fast setup +0.216; shift recovery from rst_n +0.882; per-bank slack all positive (0.400 to 5.910 ns)
 cts-bufdist-200,global route (4 threads),-1.480,-218.454,-0.394,,,0,,not run,,,main's placement (commit 5954e15) with CTS_BUF_DISTANCE 200 in place of 100: clock latency 0.2 to 0.3 ns shorter; against grt-07b19ed (-1.599 TNS -245.1 hold -0.413); not taken into main yet (main's routing of the old tree was under way)
 route-main,detailed route (6 threads) and extraction,-1.117,-102.918,-0.139,,,0,,0 markers after the first call (10 passes) and after antenna rounds of 89 18 and 1 nets; 0 antenna nets,,,main's own flow (commit 5954e15 keys; placement of 07b19ed) in build/flow; 5.32 m of wire and 531549 vias in 3 h 48 min; slow corner alone on the platform's extraction before the ECO; fast setup +0.189 and hold -0.152
-signoff-2,sign-off (full run; 8 cores) on eco-lanes-2,-0.882,-82.0,-0.067,,,0,,LVS 26 of 26; DRC: Pad.fR 1283 (recommended pad exit length); fill spacing 57 (removed by the fill step since); density front wells and four extra decks 0; one extra deck unfinished at the stop,71483,1.381,passes now: placement; parasitics; power; IR (VDD 0.87% VSS 0.70%); in_ready; output hold and port skew; removal; shift recovery and scan-input hold; fails: setup (-0.882 ns 328 endpoints); one hold path; out_data[24] -0.009 ns; electrical 72 slew 90 cap; clock pin slew; shift port skew; top layer; DRC
+signoff-2,sign-off (full run; 8 cores) on eco-lanes-2,-0.882,-82.0,-0.067,,,0,,LVS 26 of 26; DRC: Pad.fR 1283 (recommended pad exit length; inside the kit's pad cells; not counted); fill spacing 57 (removed by the fill step since); density front wells and four extra decks 0; all decks finished (7962 s); SIGNOFF FAIL,71483,1.381,passes now: placement; parasitics; power; IR (VDD 0.87% VSS 0.70%); in_ready; output hold and port skew; removal; shift recovery and scan-input hold; fails: setup (-0.882 ns 328 endpoints); one hold path; out_data[24] -0.009 ns; electrical 72 slew 90 cap; clock pin slew; shift port skew; top layer; DRC

@@ -32,7 +32,7 @@ placement overlaps            2 pairs                   none
 SPEF names, power, IR drop    stopped                   pass; VDD 0.87%,
                                                         VSS 0.70%
 antenna, LVS                  pass                      pass
-DRC                           unfinished                see below
+DRC                           unfinished                57 fill-spacing markers
 ============================= ========================= =========================
 
 Every other check passed in both runs: lock, design, size, structure,
@@ -89,7 +89,8 @@ pad exit-length rules::
      92 each of Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1
 
 Each is a strip of 4 um at a bond pad's inner edge (for example x 343 to
-413 um, y 143 to 147 um on the south edge), outside the core. One
+413 um, y 143 to 147 um on the south edge), outside the core, and
+sign-off leaves them out as markers inside the kit's pad cells. One
 extra-rule deck found 57 fill-spacing markers::
 
      50 M2Fil.b   Min. Metal2:filler space = 0.42
@@ -105,5 +106,14 @@ later bar of every pair under 0.6 um and stops if a pair is left: on the
 same layout it removed 150 bars on Metal2, 20 on Metal3, 8 on Metal4 and 1
 on Metal5, and Metal2 stays at 37.4% with its lowest window at 25.5%.
 
-The last extra-rule deck was still running after 100 minutes when the
-session ended, so the run printed no verdict.
+The run took 7,962 s and ended::
+
+   SIGNOFF FAIL twe_chip (not signed off): 20 passed; failed: placement,
+   power, ir, parasitics, slack; open: routing, drc, clocks, electrical
+
+placement, power, ir and parasitics failed only on their pending rows,
+which named misses of signoff-1 that no longer occur; those rows are
+removed. Sign-off does not count the Pad.fR markers, since they lie inside
+the kit's pad cells, where a bond pad meets its IO cell. Its figures are
+in runs/signoff.csv (power 166.5 mW, wire length 5.29 m, cell area
+1.39 mm2).

@@ -27,9 +27,8 @@ of commit 50399ba (eco-lanes-2). Main's own placement differs from it only
 by the seed rule of commit 07b19ed; it is routed (route-main, -1.117 ns at
 slow before its ECO) but not yet through the ECO stage. Figures marked eco-lanes-2 come from the
 flow's own extraction, one corner per session. The chip is not signed off:
-signoff-2 had not printed its verdict when this was written, since one
-extra-rule DRC deck was still running after 100 minutes while every other
-check had ended. Every miss that it found is listed in signoff/pending.
+signoff-2 ends SIGNOFF FAIL (runs/signoff.csv holds its figures), and
+every miss is listed in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,9 +45,9 @@ check had ended. Every miss that it found is listed in signoff/pending.
 | Core utilization | 52% at the outline | 52.97% at global placement | place-lanes |
 | Cells | about 30,000 | 35,380 flat count with two lanes; 71,483 in the final layout with scan, the clock trees, repair and hold buffers (1.381 mm2), plus 1,645 antenna diodes | synthesis-lanes-3, eco-lanes-2 |
 | Routing | no overflow, no marker | 0 overflowed gcells; 0 router markers; 0 antenna nets after the ECO's three antenna rounds | grt-lanes, eco-lanes-2 |
-| Static IR drop | at most 3% per rail | VDD 0.87%, VSS 0.70%, fed at the six supply pad pairs | signoff-2 |
+| Static IR drop | at most 3% per rail | VDD 0.87%, VSS 0.70%, fed at the six supply pad pairs; power 166.5 mW | signoff-2 |
 | Electrical | within Liberty's limits | 72 slew and 90 capacitance pins over at slow (1,246 and 237 in signoff-1) | signoff-2 |
-| DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26). DRC: no marker from the density, front-end, well and four extra-rule decks; 1,283 markers of the kit's recommended pad exit-length rules (Pad.fR), each a strip at a bond pad's inner edge; 57 fill-spacing markers (M2Fil.b to M5Fil.b), whose bars the fill step now removes (179 bars); one extra-rule deck unfinished | signoff-2 |
+| DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26). DRC fails on 57 fill-spacing markers (M2Fil.b to M5Fil.b), whose bars the fill step now removes (179 bars, not yet judged by sign-off); every other rule is met. The 1,283 markers of the kit's recommended pad exit-length rules (Pad.fR) lie inside the kit's pad cells, where a bond pad meets its IO cell, and sign-off does not count them | signoff-2 |
 
 ## Status
 
@@ -108,11 +107,9 @@ Open (signoff/pending holds each with its figure):
   needs a second lockup latch and a new stitch, which has not been done;
 - the 66 signal ports stand on the bond pads' TopMetal2, which the locked
   top routing layer (Metal5) counts;
-- DRC: the recommended pad exit-length rules (Pad.fR, 1,283 markers at the
-  bond pads' inner edges), and the one extra-rule deck of signoff-2 that
-  had not finished. The fill step's new removal of close bars has been run
-  on the same layout (0 pairs left under 0.6 um) but not yet through the
-  kit's deck;
+- DRC: 57 fill-spacing markers in signoff-2. The fill step's new removal
+  of close bars has been run on the same layout (0 pairs left under
+  0.6 um), but not yet through the kit's deck or a sign-off run;
 - main's own placement (seed rule of 07b19ed) has been routed but not yet
   taken through the ECO stage and a sign-off run;
 - mutant survivors: dispatch rotation (lane 0 first) and the prefetch
