@@ -97,9 +97,10 @@ Open (signoff/pending holds each with its figure):
   parasitics has not been written;
 - one hold path at fast (-0.067 ns) and one output link bit at slow
   (-0.009 ns);
-- 72 slew and 90 capacitance misses at slow, mostly drivers with no larger
-  size (hold delay cells) or nets that read under their limit with the
-  flow's extraction;
+- 72 slew and 90 capacitance misses at slow. The worst slew is on an SRAM
+  input driven by a hold delay cell, which has no larger size, and the
+  worst capacitance on a buffer that reads under its limit with the flow's
+  extraction; the rest have not been gone through one by one;
 - clocks: slew at 65 clock pins of the bank 3 data registers (383 ps
   typical against 150 ps), and in shift mode the port skew of the chain end
   ready_sample (1.73 ns against 1.5 ns), a link-domain flop whose clock
