@@ -105,6 +105,9 @@ pieces are not spaced against each other. The fill step now removes the
 later bar of every pair under 0.6 um and stops if a pair is left: on the
 same layout it removed 150 bars on Metal2, 20 on Metal3, 8 on Metal4 and 1
 on Metal5, and Metal2 stays at 37.4% with its lowest window at 25.5%.
+The kit's maximal deck, run alone on that refilled GDS with 4 threads, was
+stopped by its own 50-minute time-out before it reached the fill rules, so
+the fix has not been judged by a deck yet.
 
 The run took 7,962 s and ended::
 
