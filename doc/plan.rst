@@ -237,8 +237,10 @@ Scan
 ----
 
 Four scan chains of equal length run from scan_in to scan_out. A lockup
-latch is placed wherever a chain passes from the core clock tree to the link
-clock tree. No chain ends on a synchronizer's first stage.
+latch is placed wherever a chain passes between the core and link clock
+trees. No chain ends on a synchronizer's first stage, and every chain ends
+on a core flop, since the scan outputs are timed against the core tree's
+arrival.
 
 In shift mode both domains run on clk_scan, and the link domain's tree
 reaches its registers up to 2.7 ns after the core's, through the test clock
@@ -512,7 +514,12 @@ paths read about 5 ns wrong, so the flow's repair leaves them out.
 
 In scan shift, the clk pad clocks both domains, the link domain through the
 test clock mux. The tree built for functional mode serves, and the lockup
-latch covers the change of tree in the chain.
+latches cover the changes of tree in the chain. The placement stitches the
+link flops last, so the chain that holds them would end in the link domain,
+1.7 ns after the other scan output registers, against a port skew limit of
+1.5 ns. The ECO therefore takes the core flop of that chain nearest to its
+scan output's buffer and moves it behind the link flops, through a second
+lockup latch on the last link flop's clock.
 
 Flow
 ----
@@ -536,9 +543,10 @@ clock tree       output link registers, capture branch, repair at the slow
                  and fast corners
 routing          global routing capacity, antenna repair after detailed
                  routing
-ECO              extraction, out_clk clock delay, capture branch, sizing for
-                 slew, reset trees, setup and hold repair, overlaps, names,
-                 placement and routing of what changed, antennas, fill cells
+ECO              extraction, out_clk clock delay, capture branch, scan chain
+                 end, sizing for slew, reset trees, setup and hold repair,
+                 overlaps, names, placement and routing of what changed,
+                 antennas, fill cells
 finish           extraction, GDS, then the seal ring and fill
 ================ ============================================================
 
@@ -567,27 +575,35 @@ after 616 diodes. After detailed routing the diodes go on the violating
 nets and only those nets are routed again.
 
 The ECO stage works on the routed, filled database. Extraction runs in a
-session of its own, because it drops the router's patches from the
-database it runs on. The ECO session reads that SPEF, removes the fill,
-makes its changes, legalizes only new and resized cells (every other cell
-is locked), strips the wires of every net whose cells changed or moved,
-routes those nets globally and in detail, and places the fill cells. It
-also frees the fixed registers that overlap a neighbour after their
-resizing at the tree, and renames the buffers beside the output registers,
-whose bracketed names a SPEF reader takes for bus indices.
+session of its own, because it drops the router's patches from the database
+it runs on. The rules give nominal wires, so the extraction step also writes
+a copy for each corner, with 12% more wire capacitance for the slow corner
+(maximum RC) and 12% less for the fast one (minimum RC). On the routed
+database of run route-main the slow corner's worst setup slack reads -1.117
+ns with the nominal wires and -1.878 ns at maximum RC. The ECO session reads
+those SPEFs, removes the fill, makes its changes, legalizes only new and
+resized cells (every other cell is locked), strips the wires of every net
+whose cells changed or moved, routes those nets globally and in detail, and
+places the fill cells. It also frees the fixed registers that overlap a
+neighbour after their resizing at the tree, and renames the buffers beside
+the output registers, whose bracketed names a SPEF reader takes for bus
+indices.
 
 The ECO's setup and electrical repairs size cells and swap pins only, and
-only its hold repair adds buffers, each beside its load. The timer has routed parasitics for the nets as routed,
-while a net that a repair creates has none until it is routed, so
-buffering looks free there. In the first run of the stage the resizer's
-electrical repair put 324 buffers on 238 nets and the session read
-+0.004 ns after setup repair, while the extracted result read -2.963 ns, on
-a smallest-size buffer placed beside the driver of a 2 mm net. The
-electrical misses are therefore repaired by giving each violating driver
-the largest cell of its function up to size 8, which keeps its net's
-parasitics valid. On the routed database of route-lanes that took the slew
-and capacitance misses from 734 pins to 100, of which 78 are pads, whose
-board load sign-off exempts, with the worst setup slack unchanged.
+only its hold repair adds buffers, each beside its load. The timer has
+extracted parasitics for the nets as routed, while a net that a repair
+creates has none until it is routed, so buffering looks free there. In the
+first run of the stage the resizer's electrical repair put 324 buffers on
+238 nets and the session read +0.004 ns after setup repair, while the
+extracted result read -2.963 ns, on a smallest-size buffer placed beside the
+driver of a 2 mm net. Placement estimates cannot stand in for the new nets
+in the same session: with both estimates and the SPEF loaded, repair_design
+stops (EST-0104) and insert_buffer crashes. The electrical misses are
+therefore repaired by giving each violating driver the largest cell of its
+function up to size 8, which keeps its net's parasitics valid. On the routed
+database of route-lanes that took the slew and capacitance misses from 734
+pins to 100, of which 78 are pads, whose board load sign-off exempts, with
+the worst setup slack unchanged.
 
 Setup is repaired there on the routed parasitics. in_ready is left out,
 since with both corners loaded it reads about 0.5 ns worse than at either

@@ -42,7 +42,8 @@ grep "^SIGNOFF" build/signoff-logs/command.log || true
 # OWN CHECKS
 step scan_shift make scan-shift
 step layout make check-layout
-step bank_slack make bank-slack
+# The per-bank table reads the sign-off command's slow-corner parasitics (maximum RC).
+step bank_slack make bank-slack BANK_SLACK_SPEF=build/signoff/twe_chip/parasitics/slow_1p08V_125C.spef
 step xcheck bash scripts/xcheck.sh
 step bonding python3 scripts/bonding.py
 

@@ -65,20 +65,14 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the chip reset is asserted asynchronously and released in each domain through its own synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_out_link.ready_sample"]
-to = ["scan_out"]
-reason = "scan_out carries the last flop of a scan chain; in functional mode nothing reads it, and in shift mode the chain is timed on clk_scan"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and the four chains are inserted after synthesis, with one lockup latch where a chain passes from the core to the link clock tree"
+reason = "scan flops and the four chains are inserted after synthesis, with a lockup latch wherever a chain passes between the core and link clock trees"
 
 [[allow]]
 what = "latch"
 names = ["*lockup*"]
-reason = "the scan lockup latch between the core and link clock trees"
+reason = "the scan lockup latches between the core and link clock trees"

@@ -6,7 +6,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/5_route.spef
+
+# PARASITICS
+# Every net is timed with its extracted parasitics, at maximum RC for the slow corner and minimum RC for the fast
+# one (eco_extract.tcl).
+read_spef -corner slow $::env(RESULTS_DIR)/5_route_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_route_fast.spef
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -122,14 +127,155 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SCAN CHAIN ENDS
+# In shift mode the link tree takes the scan clock through the test clock mux, about 1.7 ns after the core tree,
+# so a chain that ends on a link flop puts its scan_out register outside the port skew of the other scan port
+# registers. In such a chain the core flop nearest to the scan output's first buffer is taken out of the chain's
+# core part and put at its end, behind a second lockup latch on the last link flop's clock. The chain keeps its
+# length, and the latch holds the link flop's bit through the low phase of the link clock.
+set link_registers [dict create]
+foreach cell [all_registers -clock clk_link] {
+  dict set link_registers [sta::sta_to_db_inst $cell] 1
+}
+
+proc eco_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc eco_is_buffer {inst} {
+  expr {[string match sg13g2_buf_* [[$inst getMaster] getName]]
+    || [string match sg13g2_dlygate* [[$inst getMaster] getName]]}
+}
+
+# The pin on the chain's scan path that the previous flop or latch drives, through any buffers, from pin.
+proc eco_chain_source {pin} {
+  while {1} {
+    set driver [eco_driver [$pin getNet]]
+    if {$driver eq ""} {
+      utl::error FLW 80 "Scan path into [[$pin getInst] getName]/[[$pin getMTerm] getName] has no driver."
+    }
+    set inst [$driver getInst]
+    if {![eco_is_buffer $inst]} {
+      return [list $pin $inst]
+    }
+    set pin [$inst findITerm A]
+  }
+}
+
+set lockup_master [$db findMaster sg13g2_dllrq_1]
+set tie_master [$db findMaster sg13g2_tiehi]
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out\[*\]} [$bterm getName]]} {
+    continue
+  }
+  set head ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      set head [[$iterm getInst] findITerm c2p]
+    }
+  }
+  if {$head eq ""} {
+    utl::error FLW 81 "No pad on [$bterm getName]."
+  }
+
+  # The scan output's own branch: buffers that drive nothing else.
+  while {1} {
+    set driver [eco_driver [$head getNet]]
+    if {$driver eq "" || ![eco_is_buffer [$driver getInst]] || [llength [[$head getNet] getITerms]] != 2} {
+      break
+    }
+    set head [[$driver getInst] findITerm A]
+  }
+  set end_net [$head getNet]
+  lassign [eco_chain_source $head] - last
+  if {![string match sg13g2_sdf* [[$last getMaster] getName]]} {
+    utl::error FLW 82 "[$bterm getName] is driven by [$last getName], not by a scan flop."
+  }
+  if {![dict exists $link_registers $last]} {
+    continue
+  }
+
+  # Core flops of the same chain, each with the pin through which the chain leaves it.
+  set candidates {}
+  set inst $last
+  while {1} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      set pin [$inst findITerm SCD]
+    } elseif {[string match sg13g2_dllrq* $master]} {
+      set pin [$inst findITerm D]
+    } else {
+      break
+    }
+    lassign [eco_chain_source $pin] successor inst
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $link_registers $inst]
+        && ![string match */first* [$inst getName]]} {
+      lappend candidates [list $inst $successor]
+    }
+  }
+  if {$candidates eq ""} {
+    utl::error FLW 83 "The chain of [$bterm getName] has no core flop."
+  }
+  lassign [[$head getInst] getLocation] head_x head_y
+  set best ""
+  foreach candidate $candidates {
+    lassign [[lindex $candidate 0] getLocation] x y
+    set distance [expr {abs($x - $head_x) + abs($y - $head_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  lassign $best flop successor
+
+  # Out of the core part.
+  set flop_scan [$flop findITerm SCD]
+  set upstream [$flop_scan getNet]
+  $successor disconnect
+  $successor connect $upstream
+
+  # Behind the last link flop, through the latch.
+  set name scan_lockup_end_[regsub -all {[^0-9]} [$bterm getName] {}]
+  set lockup [odb::dbInst_create $block $lockup_master $name]
+  set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+  lassign [$last getLocation] x y
+  foreach cell [list $lockup $tie] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  [$lockup findITerm D] connect $end_net
+  [$lockup findITerm GATE_N] connect [[$last findITerm CLK] getNet]
+  set high [odb::dbNet_create $block ${name}_high]
+  [$tie findITerm L_HI] connect $high
+  [$lockup findITerm RESET_B] connect $high
+  set latched [odb::dbNet_create $block ${name}_q]
+  [$lockup findITerm Q] connect $latched
+  $flop_scan disconnect
+  $flop_scan connect $latched
+  $head disconnect
+  $head connect [[$flop findITerm Q] getNet]
+  puts "ECO: [$bterm getName] ended on [$last getName], now on [$flop getName]\
+    ([expr {$best_distance / 1000}] um from [[$head getInst] getName]) behind $name"
+}
+
 # ELECTRICAL
-# Slew and capacitance misses are repaired by sizing only. On this database the timer has routed parasitics for
-# the nets as routed, and a net that a repair creates has none until it is routed, so buffering looks free. In
-# the first run of this stage repair_design put 324 buffers on 238 nets, the session then read +0.004 ns after
-# setup repair, and the extracted result read -2.963 ns, on a buffer of the smallest size that the repair had put
-# beside the driver of a 2 mm net. A larger cell of the same function keeps each net's routed parasitics valid.
-# The pads, the macros and clock nets are left alone: the pads' board load is Liberty-exempt in sign-off
-# ([[timing.macro_pin]]), and the tree's cells were sized by its builder.
+# Slew and capacitance misses are repaired by sizing only. The timer has extracted parasitics for the nets as
+# routed, and a net that a repair creates has none until it is routed, so buffering looks free. In the first run
+# of this stage repair_design put 324 buffers on 238 nets, the session then read +0.004 ns after setup repair,
+# and the extracted result read -2.963 ns, on a buffer of the smallest size that the repair had put beside the
+# driver of a 2 mm net. Placement estimates for the new nets cannot stand in here: with both estimates and
+# extracted parasitics loaded, repair_design stops (EST-0104) and insert_buffer crashes. A larger cell of the same
+# function keeps each net's extracted parasitics valid. The pads, the macros and clock nets are left alone: the
+# pads' board load is Liberty-exempt in sign-off ([[timing.macro_pin]]), and the tree's cells were sized by its
+# builder.
 foreach inst [$block getInsts] {
   if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
@@ -224,7 +370,7 @@ if {[llength $reset_registers] != 3} {
 }
 set_max_delay -ignore_clock_latency 7.3 -from $reset_registers
 
-# Only cell sizes and pin order change, so every net keeps its routed parasitics.
+# Only cell sizes and pin order change, so every net keeps its extracted parasitics.
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
@@ -237,11 +383,11 @@ unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 set_input_delay -clock clk_core -min 1.0 [get_ports {scan_in[*]}]
 
 # HOLD
-# Repaired only where the routed parasitics leave a miss, with the flow's hold margin.
+# Repaired only where the extracted parasitics at the fast corner leave a miss, with the flow's hold margin.
 if {[sta::worst_slack_cmd min] < $::env(HOLD_SLACK_MARGIN)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 }
-puts "ECO: after repair, on the routed parasitics and estimates for the new nets"
+puts "ECO: after repair, on the extracted parasitics, with none yet for the new nets"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

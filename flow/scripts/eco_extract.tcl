@@ -6,3 +6,28 @@ load_design 5_route.odb 5_route.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_route.spef
+
+# CORNER PARASITICS
+# The rules give nominal wires. The slow corner is timed at maximum RC and the fast one at minimum RC, with 12%
+# more and 12% less wire capacitance, so each corner gets a copy with its capacitance unit scaled.
+proc write_corner_spef {source target scale} {
+  set input [open $source]
+  set output [open $target w]
+  set found 0
+  while {[gets $input line] >= 0} {
+    if {$line eq "*C_UNIT 1 PF"} {
+      puts $output "*C_UNIT $scale PF"
+      set found 1
+      break
+    }
+    puts $output $line
+  }
+  if {!$found} {
+    utl::error FLW 79 "No line *C_UNIT 1 PF in the header of $source."
+  }
+  fcopy $input $output
+  close $input
+  close $output
+}
+write_corner_spef $::env(RESULTS_DIR)/5_route.spef $::env(RESULTS_DIR)/5_route_slow.spef 1.12
+write_corner_spef $::env(RESULTS_DIR)/5_route.spef $::env(RESULTS_DIR)/5_route_fast.spef 0.88
