@@ -24,3 +24,6 @@ eco-lanes-2,ECO on route-lanes (8 threads) finish and extraction,-0.362,-5.607,-
 cts-bufdist-200,global route (4 threads),-1.480,-218.454,-0.394,,,0,,not run,,,main's placement (commit 5954e15) with CTS_BUF_DISTANCE 200 in place of 100: clock latency 0.2 to 0.3 ns shorter; against grt-07b19ed (-1.599 TNS -245.1 hold -0.413); not taken into main yet (main's routing of the old tree was under way)
 route-main,detailed route (6 threads) and extraction,-1.117,-102.918,-0.139,,,0,,0 markers after the first call (10 passes) and after antenna rounds of 89 18 and 1 nets; 0 antenna nets,,,main's own flow (commit 5954e15 keys; placement of 07b19ed) in build/flow; 5.32 m of wire and 531549 vias in 3 h 48 min; slow corner alone on the platform's extraction before the ECO; fast setup +0.189 and hold -0.152
 signoff-2,sign-off (full run; 8 cores) on eco-lanes-2,-0.882,-82.0,-0.067,,,0,,LVS 26 of 26; DRC: Pad.fR 1283 (recommended pad exit length; inside the kit's pad cells; not counted); fill spacing 57 (removed by the fill step since); density front wells and four extra decks 0; all decks finished (7962 s); SIGNOFF FAIL,71483,1.381,passes now: placement; parasitics; power; IR (VDD 0.87% VSS 0.70%); in_ready; output hold and port skew; removal; shift recovery and scan-input hold; fails: setup (-0.882 ns 328 endpoints); one hold path; out_data[24] -0.009 ns; electrical 72 slew 90 cap; clock pin slew; shift port skew; top layer; DRC
+eco-main,ECO on route-main (8 threads) finish and extraction,-0.791,-34.313,0.008,,,0,,0 router markers; 0 antenna nets after 3 rounds (52 9 1 nets),71545,1.383,ECO of commit 0d18539: repair on corner parasitics (capacitance x1.12 at slow and x0.88 at fast; -1.878 ns and TNS -350.4 before); scan chain 3 ends on a core flop behind a second lockup latch; in session -0.359 ns after sizing; slow hold +0.158; fast setup +0.248; in_ready +0.089; out_data[27] -0.028; per-bank slack all positive with signoff-3's parasitics
+signoff-3,sign-off (full run; 14 jobs) on eco-main,-0.791,-34.3,0.008,,,0,,LVS 26 of 26; DRC: no counted marker (Pad.fR 1283 inside the kit's pad cells not counted); all decks finished (7830 s); SIGNOFF FAIL,71545,1.392,passes now: hold in both modes; DRC (fill spacing); shift port skew (0.38 ns); fails: setup (-0.791 ns 134 endpoints); out_data[27] -0.028 ns; electrical 72 slew 13 cap; clock pin slew (391 ps 104 pins); top layer; drc and slack failed only on pending rows that no longer fail (removed)
+cts-gate-trials,clock tree only (2 threads) on route-main's placement,-5.537,,,,,,,not run,,,placement estimates before repair; -balance_levels left the tree unchanged (box registers 0.82 ns after the test stages' median); buffer distance 200 cut that gap to 0.61 ns; the 24 slot clock gates re-hung on level-2 nets of the macro tree cut it to 0.26 ns (0.20 ns at distance 200) but put 600 to 900 um of wire on those nets and clocked the writer queue registers 0.2 ns later; not in main

@@ -8,46 +8,42 @@ SRAM banks and return each group's interaction list over a 32-bit DDR output
 link. The chip is built in IHP SG13G2 with OpenROAD-flow-scripts as one flat
 level, twe_chip, with its pad ring for a 100-lead QFN, at 118 MHz.
 
-![Routed and filled layout](runs/route-lanes.png)
+![Routed and filled layout](runs/eco-main.png)
 
-The full chip as judged in run signoff-2 (cells shown, fill cells
-included): 92 pads, the eight node-bank macros in four pairs in the south
-half with their register channels, the two list-buffer macros in the north,
-the two lanes side by side between them, the output register strip along
-the east and north edges, and the 350 um keep-out in the north-east corner.
+The full chip as judged in run signoff-3 (cells shown): 92 pads, the eight
+node-bank macros in four pairs in the south half with their register
+channels, the two list-buffer macros in the north, the two lanes side by
+side between them, the output register strip along the east and north
+edges, and the 350 um keep-out in the north-east corner.
 
 ## Targets and results
 
 Bench figures are from `signoff run signoff/twe_chip.toml --only
 lock,design,bench` on commit a5a621b. Sign-off figures are from run
-signoff-2, a full `signoff run` on the routed, sealed and filled GDS of the
-lanes-apart placement (runs/signoff-2.rst). That database was built by the
-flow of commit 157763b through routing (route-lanes) and by the ECO stage
-of commit 50399ba (eco-lanes-2). Main's own placement differs from it only
-by the seed rule of commit 07b19ed; it is routed (route-main, -1.117 ns at
-slow before its ECO) but not yet through the ECO stage. Figures marked eco-lanes-2 come from the
-flow's own extraction, one corner per session. The chip is not signed off:
-signoff-2 ends SIGNOFF FAIL (runs/signoff.csv holds its figures), and
-every miss is listed in signoff/pending.
+signoff-3, a full `signoff run` on the routed, sealed and filled GDS of
+run eco-main: main's own flow through routing (route-main) and the ECO
+stage of commit 0d18539 (runs/eco-2.rst). The chip is not signed off:
+signoff-3 ends SIGNOFF FAIL (runs/signoff-3.rst, figures in
+runs/signoff.csv), and every miss is listed in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | -0.882 ns, 328 of 22,783 endpoints, TNS -82.0 ns (lane 1 box select into the first test stage); -0.362 ns, TNS -5.6 ns with the flow's extraction. signoff-1 on the earlier placement: -5.27 ns | signoff-2; eco-lanes-2 |
-| in_ready, 4 ns board delay into 8 pF | met at the link clock | met; +0.123 ns at slow with the flow's extraction (-0.479 ns before the ECO's capture branch buffer) | signoff-2; eco-lanes-2 |
-| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | setup -0.009 ns at slow (out_data[24], 1 of 38), hold met; port skew met | signoff-2 |
-| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-2 |
-| Hold, fast corner | >= 0 with 50 ps uncertainty | -0.067 ns, one endpoint (group_box[161] into a slot's box_word[161]); -0.004 ns typical | signoff-2 |
-| Scan shift at 20 MHz | met | recovery from rst_n met (-0.447 ns in signoff-1); hold from scan_in met (-1.92 ns in signoff-1); port skew 1.73 ns against 1.5 ns at the chain end ready_sample | signoff-2 |
-| Bank request and return slack, each bank | positive at one latency, routed | request +0.400 to +1.091 ns, return +3.138 to +3.983 ns, SRAM read +1.333 to +1.475 ns; every column positive | make bank-slack on eco-lanes-2 |
+| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | -0.791 ns, 134 of 22,790 endpoints, TNS -34.3 ns (slot box registers into the first test stage; -0.882 ns and -82.0 ns in signoff-2) | signoff-3 |
+| in_ready, 4 ns board delay into 8 pF | met at the link clock | met | signoff-3 |
+| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | setup -0.028 ns at slow (out_data[27], 1 of 38), hold met; port skew met | signoff-3 |
+| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-3 |
+| Hold, every corner | >= 0 with 50 ps uncertainty | met in both modes (-0.067 ns at fast in signoff-2) | signoff-3 |
+| Scan shift at 20 MHz | met | recovery, scan-input hold and scan port skew met (1.73 ns against 1.5 ns in signoff-2); four chains of 2,739 flops shift through in simulation | signoff-3; make scan-shift on eco-main |
+| Bank request and return slack, each bank | positive at one latency, routed | request +0.075 to +0.434 ns, return +2.833 to +3.465 ns, SRAM read +1.343 to +1.450 ns; every column positive (runs/bank-slack.rst) | make bank-slack on eco-main with signoff-3's slow parasitics |
 | Bank read latency | at most 4 cycles, same for every bank | 4 in every bank | bench test=workload |
 | Skip loop | at most 7 cycles | 7 | bench test=workload |
 | Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | bench test=workload |
-| Core utilization | 52% at the outline | 52.97% at global placement | place-lanes |
-| Cells | about 30,000 | 35,380 flat count with two lanes; 71,483 in the final layout with scan, the clock trees, repair and hold buffers (1.381 mm2), plus 1,645 antenna diodes | synthesis-lanes-3, eco-lanes-2 |
-| Routing | no overflow, no marker | 0 overflowed gcells; 0 router markers; 0 antenna nets after the ECO's three antenna rounds | grt-lanes, eco-lanes-2 |
-| Static IR drop | at most 3% per rail | VDD 0.87%, VSS 0.70%, fed at the six supply pad pairs; power 166.5 mW | signoff-2 |
-| Electrical | within Liberty's limits | 72 slew and 90 capacitance pins over at slow (1,246 and 237 in signoff-1) | signoff-2 |
-| DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26). DRC fails on 57 fill-spacing markers (M2Fil.b to M5Fil.b), whose bars the fill step now removes (179 bars, not yet judged by sign-off); every other rule is met. The 1,283 markers of the kit's recommended pad exit-length rules (Pad.fR) lie inside the kit's pad cells, where a bond pad meets its IO cell, and sign-off does not count them | signoff-2 |
+| Core utilization | 52% at the outline | 52.0% at placement, 59.45% in the final layout (cells and macros over the core less the keep-out) | scripts/check_layout.py on eco-main |
+| Cells | about 30,000 | 35,380 flat count with two lanes; 71,545 in the final layout with scan, the clock trees, repair and hold buffers (1.383 mm2), plus 1,613 antenna diodes | synthesis-lanes-3, eco-main |
+| Routing | no overflow, no marker | 0 overflowed gcells; 0 router markers; 0 antenna nets after the ECO's three antenna rounds | route-main, eco-main |
+| Static IR drop | at most 3% per rail | VDD 0.89%, VSS 0.69%, fed at the six supply pad pairs; power 169.6 mW | signoff-3 |
+| Electrical | within Liberty's limits | 72 slew and 13 capacitance pins over at slow (72 and 90 in signoff-2) | signoff-3 |
+| DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26). DRC finds no counted marker (57 fill-spacing markers in signoff-2). The 1,283 markers of the kit's recommended pad exit-length rules (Pad.fR) lie inside the kit's pad cells, where a bond pad meets its IO cell, and sign-off does not count them | signoff-3 |
 
 ## Status
 
@@ -59,60 +55,54 @@ Closed:
 - RTL of every unit at full size, LANES = 2, and the top-level testbench
   with twelve runs; coverage (90% bar) and mutants (28 of 30, 20 of 20 in
   control logic) are in the landing checks; gate-level simulation passes
-  every run on the synthesized and the final netlist (signoff-2);
+  every run on the synthesized and the final netlist (signoff-3);
 - RTL freeze at commit 3278426, with the die (2,950 x 2,950 um) and the
   core (2,229.60 x 2,226.42 um at 360.00, 362.88) fixed (runs/freeze.rst);
 - the flow from synthesis to a routed, sealed and filled GDS, each stage
   rerun only when its inputs change; four balanced scan chains of 2,739
-  flops, shifted through in simulation in the landing checks;
+  flops, each ending on a core flop, shifted through in simulation in the
+  landing checks and on the final netlist;
 - floorplan and placement from the data flow (runs/place-2.rst): the lanes
   apart, each over its own half of the bank block; the bank channels kept
   for the banks' own cells, with the bank data registers under their SRAM
   pins; a 50 um strip for the output registers level with their pads;
   global route without overflow;
-- metal fill along each layer's routing direction: the density deck of
-  signoff-2 finds no marker;
-- clock-domain crossings listed with their schemes (crossings 6 of 6);
-  the synchronizers' first stages no longer count for shift-mode hold;
-- the ECO stage on the routed database (runs/eco-1.rst): sizing for slew
-  and setup, the reset trees held to the shift mode's bound, a buffer that
-  takes the link tree's far roots off the capture branch, hold repair with
-  the scan inputs, antenna rounds. In signoff-2 this closed the placement
-  overlaps, the SPEF names, power and IR drop, the output link's hold and
-  port skew, removal, shift-mode recovery and the scan inputs' hold;
-- the per-bank request and return slack table on the routed and extracted
-  layout, positive for every bank;
+- metal fill along each layer's routing direction, with bars of
+  neighbouring pieces kept 0.6 um apart: the density deck of signoff-3
+  finds no marker;
+- clock-domain crossings listed with their schemes (crossings 5 of 5);
+- the ECO stage on the routed database (runs/eco-1.rst, runs/eco-2.rst),
+  which repairs on the extracted parasitics of each corner (maximum RC at
+  slow, minimum RC at fast, as sign-off reads them): sizing for slew and
+  setup, the reset trees held to the shift mode's bound, a buffer that
+  takes the link tree's far roots off the capture branch, the scan chain
+  end, hold repair with the scan inputs, antenna rounds. In signoff-3 hold
+  passes at every corner and in both modes, and so do in_ready and the
+  scan port skew;
+- the per-bank request and return slack table on the routed layout,
+  positive for every bank with sign-off's slow-corner parasitics;
 - the project's own layout checks (scripts/check_layout.py) on the final
-  layout of eco-lanes-2: utilization 59.40% (52.0% at placement), keep-out
-  clear, current density at 0.925 of the technology LEF's DC limit, TM2.bR
-  clear; no SDC limits clock-path slew, so that check does not apply.
+  layout of eco-main: utilization 59.45% (52.0% at placement), keep-out
+  clear, current density at 0.918 of the technology LEF's DC limit with
+  signoff-3's currents, TM2.bR clear. No SDC limits clock-path slew, so
+  that check does not apply.
 
 Open (signoff/pending holds each with its figure):
-- setup at slow, -0.882 ns over 328 endpoints in sign-off, all in the
-  lanes' first test stage and the box select before it. The register tree
-  puts some capture registers 0.49 ns before their launch registers, and
-  sign-off's parasitics read about 10% more wire capacitance than the
-  flow's extraction, which puts the same database at -0.362 ns. The ECO
-  stage repairs by sizing alone and runs once; a second round on sign-off's
-  parasitics has not been written;
-- one hold path at fast (-0.067 ns) and one output link bit at slow
-  (-0.009 ns);
-- 72 slew and 90 capacitance misses at slow. The worst slew is on an SRAM
-  input driven by a hold delay cell, which has no larger size, and the
-  worst capacitance on a buffer that reads under its limit with the flow's
-  extraction; the rest have not been gone through one by one;
-- clocks: slew at 65 clock pins of the bank 3 data registers (383 ps
-  typical against 150 ps), and in shift mode the port skew of the chain end
-  ready_sample (1.73 ns against 1.5 ns), a link-domain flop whose clock
-  comes through the test clock mux. Ending every chain in the core domain
-  needs a second lockup latch and a new stitch, which has not been done;
+- setup at slow, -0.791 ns over 134 endpoints. The worst paths start at the
+  slots' box registers, which sit behind clock gates that the tree builder
+  put on the macro tree, and whose gated subtrees clock them 0.6 to 1.0 ns
+  after the test stages that read them. The paths into those registers
+  have over 1.5 ns to spare;
+- one output link bit at slow (-0.028 ns);
+- 72 slew and 13 capacitance misses at slow, on nets driven by cells that
+  have no larger size over long wires, and on SRAM inputs. The ECO can
+  only size (a buffer added on the routed database reads no wire until it
+  is routed), and the flow skips the repair after global routing;
+- clock pin slew at 104 pins (391 ps typical against 150 ps): registers
+  hung directly on upper nets of the register tree, gated leaves spanning
+  up to 570 um, and one output link leaf over 1.28 mm;
 - the 66 signal ports stand on the bond pads' TopMetal2, which the locked
   top routing layer (Metal5) counts;
-- DRC: 57 fill-spacing markers in signoff-2. The fill step's new removal
-  of close bars has been run on the same layout (0 pairs left under
-  0.6 um), but not yet through the kit's deck or a sign-off run;
-- main's own placement (seed rule of 07b19ed) has been routed but not yet
-  taken through the ECO stage and a sign-off run;
 - mutant survivors: dispatch rotation (lane 0 first) and the prefetch
   upgrade's timing. Both change only choices that the interface note leaves
   free (which lane takes a group, the order of contending requests), and
