@@ -2,7 +2,7 @@ ECO 2: corner parasitics and the scan chain end, on route-main
 ==============================================================
 
 Run eco-main of the runs table: the ECO stage of commit 0d18539 on the
-routed database of route-main (main's own flow through routing), then the
+routed database of route-main (the committed flow through routing), then the
 finish and seal steps, and sign-off run signoff-3 on the result.
 
 Cause
@@ -122,3 +122,29 @@ What is left
   leaf buffers. Seven such nets carry one to three registers each; the
   others are gated leaf nets of the slots' box registers, each spanning
   320 to 570 um, and one output link leaf with 21 registers over 1.28 mm.
+
+Trials for the clock tree
+-------------------------
+
+Two trials, neither in main, measured how far the box registers' clock
+can be brought forward.
+
+- Clock tree only, on route-main's placement with placement estimates
+  (run cts-gate-trials): the tree builder's -balance_levels left the tree
+  unchanged, with the box registers' median arrival 0.82 ns after the test
+  stages'. Buffers every 200 um cut that to 0.61 ns. Hanging the 24 slot
+  gates on level-2 nets of the macro tree cut it to 0.26 ns (0.20 ns at
+  200 um), but put 600 to 900 um of wire on those nets and clocked the
+  writer queue registers 0.2 ns later.
+- The same move on the routed database (run eco-gates-trial): an ECO
+  section moved each slot gate's clock input up the macro tree by 0.6 ns
+  of arrival. Extracted and timed one corner per session, setup went from
+  -0.791 ns (TNS -34.3 ns) to -0.596 ns (TNS -14.6 ns), and the worst path
+  became box_pick into t1_shift, two register-tree registers clocked at
+  3.125 and 2.463 ns. Hold then missed by 0.022 ns at slow and 0.017 ns at
+  fast on two of bank 1's SRAM data inputs, whose clocks share the macro
+  tree nets that took the gates: the session had no wire for the gates'
+  new connections, so its hold repair could not see the change. The
+  section needs a second hold round on the rerouted database before it
+  can go into the stage.
+

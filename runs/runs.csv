@@ -27,3 +27,4 @@ signoff-2,sign-off (full run; 8 cores) on eco-lanes-2,-0.882,-82.0,-0.067,,,0,,L
 eco-main,ECO on route-main (8 threads) finish and extraction,-0.791,-34.313,0.008,,,0,,0 router markers; 0 antenna nets after 3 rounds (52 9 1 nets),71545,1.383,ECO of commit 0d18539: repair on corner parasitics (capacitance x1.12 at slow and x0.88 at fast; -1.878 ns and TNS -350.4 before); scan chain 3 ends on a core flop behind a second lockup latch; in session -0.359 ns after sizing; slow hold +0.158; fast setup +0.248; in_ready +0.089; out_data[27] -0.028; per-bank slack all positive with signoff-3's parasitics
 signoff-3,sign-off (full run; 14 jobs) on eco-main,-0.791,-34.3,0.008,,,0,,LVS 26 of 26; DRC: no counted marker (Pad.fR 1283 inside the kit's pad cells not counted); all decks finished (7830 s); SIGNOFF FAIL,71545,1.392,passes now: hold in both modes; DRC (fill spacing); shift port skew (0.38 ns); fails: setup (-0.791 ns 134 endpoints); out_data[27] -0.028 ns; electrical 72 slew 13 cap; clock pin slew (391 ps 104 pins); top layer; drc and slack failed only on pending rows that no longer fail (removed)
 cts-gate-trials,clock tree only (2 threads) on route-main's placement,-5.537,,,,,,,not run,,,placement estimates before repair; -balance_levels left the tree unchanged (box registers 0.82 ns after the test stages' median); buffer distance 200 cut that gap to 0.61 ns; the 24 slot clock gates re-hung on level-2 nets of the macro tree cut it to 0.26 ns (0.20 ns at distance 200) but put 600 to 900 um of wire on those nets and clocked the writer queue registers 0.2 ns later; not in main
+eco-gates-trial,ECO on route-main (6 threads) finish and extraction,-0.596,-14.613,-0.022,,,0,,0 router markers; 0 antenna nets after 3 rounds (55 8 1 nets),,,ECO of commit 0d18539 plus a trial section (not in main) that moves the 24 slot clock gates' clock inputs up the macro tree by 0.6 ns; one corner per session at max and min RC: setup -0.596 (TNS -14.6) against -0.791 (TNS -34.3) without it; worst path now box_pick into t1_shift (launch 3.125 ns capture 2.463 ns); hold -0.022 slow and -0.017 fast at bank 1 SRAM A_DIN[8] and A_DIN[10] (the SRAM clocks share the macro tree nets that took the gates); 167 slew and 57 capacitance pins at slow; not signed off

@@ -1,10 +1,10 @@
-Sign-off 3: main's own layout after the corner-parasitics ECO
-=============================================================
+Sign-off 3: the committed flow's layout after the corner-parasitics ECO
+=======================================================================
 
 Run signoff-3 of the runs table: ``signoff run signoff/twe_chip.toml -D
 flow=FOLDER -j 14 --record`` from commit 0d18539's checkout, on the work
-folder of eco-main. That folder holds route-main (main's flow through
-routing), the ECO stage of commit 0d18539 (runs/eco-2.rst), the finish
+folder of eco-main. That folder holds route-main (the committed flow
+through routing), the ECO stage of commit 0d18539 (runs/eco-2.rst), the finish
 and flow/scripts/seal_fill.py, all run by ``make``.
 
 Before and after

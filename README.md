@@ -21,7 +21,7 @@ edges, and the 350 um keep-out in the north-east corner.
 Bench figures are from `signoff run signoff/twe_chip.toml --only
 lock,design,bench` on commit a5a621b. Sign-off figures are from run
 signoff-3, a full `signoff run` on the routed, sealed and filled GDS of
-run eco-main: main's own flow through routing (route-main) and the ECO
+run eco-main: the committed flow through routing (route-main) and the ECO
 stage of commit 0d18539 (runs/eco-2.rst). The chip is not signed off:
 signoff-3 ends SIGNOFF FAIL (runs/signoff-3.rst, figures in
 runs/signoff.csv), and every miss is listed in signoff/pending.
@@ -40,7 +40,7 @@ runs/signoff.csv), and every miss is listed in signoff/pending.
 | Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | bench test=workload |
 | Core utilization | 52% at the outline | 52.0% at placement, 59.45% in the final layout (cells and macros over the core less the keep-out) | scripts/check_layout.py on eco-main |
 | Cells | about 30,000 | 35,380 flat count with two lanes; 71,545 in the final layout with scan, the clock trees, repair and hold buffers (1.383 mm2), plus 1,613 antenna diodes | synthesis-lanes-3, eco-main |
-| Routing | no overflow, no marker | 0 overflowed gcells; 0 router markers; 0 antenna nets after the ECO's three antenna rounds | route-main, eco-main |
+| Routing | no overflow, no marker | 0 overflowed gcells at global route; 0 router markers; 0 antenna nets after the ECO's three antenna rounds | grt-07b19ed, route-main, eco-main |
 | Static IR drop | at most 3% per rail | VDD 0.89%, VSS 0.69%, fed at the six supply pad pairs; power 169.6 mW | signoff-3 |
 | Electrical | within Liberty's limits | 72 slew and 13 capacitance pins over at slow (72 and 90 in signoff-2) | signoff-3 |
 | DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26). DRC finds no counted marker (57 fill-spacing markers in signoff-2). The 1,283 markers of the kit's recommended pad exit-length rules (Pad.fR) lie inside the kit's pad cells, where a bond pad meets its IO cell, and sign-off does not count them | signoff-3 |
@@ -92,7 +92,10 @@ Open (signoff/pending holds each with its figure):
   slots' box registers, which sit behind clock gates that the tree builder
   put on the macro tree, and whose gated subtrees clock them 0.6 to 1.0 ns
   after the test stages that read them. The paths into those registers
-  have over 1.5 ns to spare;
+  have over 1.5 ns to spare. A trial that clocks the slot gates 0.6 ns
+  earlier on the routed database read -0.596 ns, with two new hold misses
+  of 0.022 ns at bank 1's SRAM inputs (eco-gates-trial, runs/eco-2.rst),
+  and is not in main;
 - one output link bit at slow (-0.028 ns);
 - 72 slew and 13 capacitance misses at slow, on nets driven by cells that
   have no larger size over long wires, and on SRAM inputs. The ECO can
