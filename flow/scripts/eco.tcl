@@ -351,6 +351,74 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $::env(REPORTS_DIR)/5_5_eco_electrical.rpt
 
+# GATED BRANCHES
+# The tree builder put the slots' clock gates on leaves of the macro tree at 2.2 to 2.4 ns at slow, and their
+# gated subtrees add about 1.2 ns, so the 2,304 box registers and 1,488 node buffer registers are clocked at 3.4
+# to 3.9 ns against about 2.9 ns for the test stages that read them. The worst setup paths start there, while the
+# paths into those registers have over 1.5 ns to spare. Each slot gate is therefore clocked from higher up the
+# macro tree, from the first net that arrives ECO_GATE_SHIFT before its present clock. A new buffer beside that
+# net's driver takes the gates of one lane and kind (at most 8), so the tree above keeps its load and the SRAMs
+# on it keep their clock. The shift counts the new buffer and its wire (about 0.2 ns).
+proc eco_pin_arrival {iterm} {
+  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+set gate_groups [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {g_lane\\?\[([0-9]+)\\?\]\.u_lane/g_slot.*u_(box|buffer)_gate/gate$} [$inst getName] -> lane kind]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set target [expr {[eco_pin_arrival $clock_pin] - $::env(ECO_GATE_SHIFT)}]
+  set net [$clock_pin getNet]
+  set chosen ""
+  while {1} {
+    set driver [eco_driver $net]
+    if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+    set chosen $net
+    if {[eco_pin_arrival $input] <= $target} {
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    utl::error FLW 84 "No tree buffer drives the clock of [$inst getName]."
+  }
+  dict lappend gate_groups [list $lane $kind [$chosen getName]] $clock_pin
+}
+
+set gate_buffer_master [$db findMaster $::env(ECO_GATE_BUFFER)]
+set moved_gates 0
+set gate_buffers 0
+dict for {group pins} $gate_groups {
+  lassign $group lane kind net_name
+  set source [$block findNet $net_name]
+  lassign [[[eco_driver $source] getInst] getLocation] x y
+  for {set first 0} {$first < [llength $pins]} {incr first 8} {
+    set name eco_gate_clock_$gate_buffers
+    set buffer [odb::dbInst_create $block $gate_buffer_master $name]
+    set gated_net [odb::dbNet_create $block ${name}_net]
+    $gated_net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $gated_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach clock_pin [lrange $pins $first [expr {$first + 7}]] {
+      $clock_pin disconnect
+      $clock_pin connect $gated_net
+      incr moved_gates
+    }
+    puts "ECO: $name on $net_name clocks lane $lane's $kind gates"
+    incr gate_buffers
+  }
+}
+if {$moved_gates != 24} {
+  utl::error FLW 85 "Moved $moved_gates slot clock gates, expected 24."
+}
+puts "ECO: $moved_gates slot clock gates behind $gate_buffers buffers, ECO_GATE_SHIFT $::env(ECO_GATE_SHIFT) ns earlier"
+
 # SETUP
 # With both corners in one session in_ready reads about 0.5 ns worse than at either corner alone, so its path
 # is left out of this repair, as the output link's are in the stage's constraints. Both are judged one corner
