@@ -37,9 +37,10 @@ report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 
 # OUTPUT LINK CLOCK
-# The out_clk register launches the forwarded clock. A delay cell in front of its clock pin moves out_clk later
+# The out_clk register launches the forwarded clock. Delay cells in front of its clock pin move out_clk later
 # against the 33 data and valid registers on the same leaf nets, which turns hold margin into setup margin across
-# the window (doc/plan.rst, Output link). The cell is ECO_OUT_CLK_DELAY_CELL; none is added when it is empty.
+# the window (doc/plan.rst, Output link). The cells of ECO_OUT_CLK_DELAY_CELLS are chained in that order; none is
+# added when it is empty.
 proc eco_pad_driver {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -59,29 +60,34 @@ proc eco_pad_driver {port} {
   }
   utl::error FLW 71 "No register drives the pad of $port."
 }
-if {[env_var_exists_and_non_empty ECO_OUT_CLK_DELAY_CELL]} {
+if {[env_var_exists_and_non_empty ECO_OUT_CLK_DELAY_CELLS]} {
   set register [eco_pad_driver out_clk]
   if {![string match sg13g2_sdf* [[$register getMaster] getName]]} {
     utl::error FLW 72 "The out_clk pad is driven by [[$register getMaster] getName], not by its register."
   }
   set clock_pin [$register findITerm CLK]
   set clock_net [$clock_pin getNet]
-  set pin_name "[$register getName]/CLK"
-  set master [$db findMaster $::env(ECO_OUT_CLK_DELAY_CELL)]
-  if {$master eq "NULL"} {
-    utl::error FLW 73 "No cell $::env(ECO_OUT_CLK_DELAY_CELL)."
-  }
-  set delay [odb::dbInst_create $block $master eco_out_clk_delay]
-  set delayed_net [odb::dbNet_create $block eco_out_clk_clock]
-  $delayed_net setSigType CLOCK
-  $clock_pin disconnect
-  $clock_pin connect $delayed_net
-  [$delay findITerm A] connect $clock_net
-  [$delay findITerm X] connect $delayed_net
   lassign [$register getLocation] x y
-  $delay setLocation $x $y
-  $delay setPlacementStatus PLACED
-  puts "ECO: $::env(ECO_OUT_CLK_DELAY_CELL) in front of $pin_name"
+  set stage 0
+  foreach cell $::env(ECO_OUT_CLK_DELAY_CELLS) {
+    set master [$db findMaster $cell]
+    if {$master eq "NULL"} {
+      utl::error FLW 73 "No cell $cell."
+    }
+    set suffix [expr {$stage ? "_$stage" : ""}]
+    set delay [odb::dbInst_create $block $master eco_out_clk_delay$suffix]
+    set delayed_net [odb::dbNet_create $block eco_out_clk_clock$suffix]
+    $delayed_net setSigType CLOCK
+    [$delay findITerm A] connect $clock_net
+    [$delay findITerm X] connect $delayed_net
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set clock_net $delayed_net
+    incr stage
+  }
+  $clock_pin disconnect
+  $clock_pin connect $clock_net
+  puts "ECO: $::env(ECO_OUT_CLK_DELAY_CELLS) in front of [$register getName]/CLK"
 }
 
 # CAPTURE BRANCH

@@ -1,8 +1,10 @@
 # ECO ON THE ROUTED DATABASE (flow/scripts/eco.tcl)
 # After the tree the output link's window read -0.099 ns setup and +0.245 ns hold at the slow corner, and
-# +0.241 ns and +0.501 ns at the fast one (make port-report, one corner each). sg13g2_buf_1 into one clock pin
-# takes 0.158 ns at slow and 0.080 ns at fast, which leaves about +0.06 and +0.09 ns at slow.
-export ECO_OUT_CLK_DELAY_CELL = sg13g2_buf_1
+# +0.241 ns and +0.501 ns at the fast one (make port-report, one corner each). One sg13g2_buf_1 into the out_clk
+# register's clock pin takes 0.158 ns at slow and 0.080 ns at fast, and with one signoff-3 read -0.028 ns setup
+# (out_data[27]) and +0.255 ns hold at slow, +0.248 ns and +0.501 ns at fast. A second one leaves about +0.13 ns
+# setup and +0.10 ns hold at slow.
+export ECO_OUT_CLK_DELAY_CELLS = sg13g2_buf_1 sg13g2_buf_1
 # Rounds of diodes and rerouting after the ECO's detailed routing, as at the routing stage.
 export ECO_ANTENNA_ROUNDS = 5
 # How much earlier the slots' clock gates are clocked, and the buffer that drives them (flow/scripts/eco.tcl,
