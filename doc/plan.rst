@@ -457,6 +457,15 @@ gate drives a subtree of its own below the trunk. The Liberty fanout limit of
 (CTS_CLUSTER_SIZE = 8), and the trunk has a buffer every 100 um
 (CTS_BUF_DISTANCE).
 
+The tree step treats the walk-slot gates of the lanes' box and node buffer
+registers like macros and hangs them on leaves of the macro tree, at about
+2.3 ns at the slow corner. Their subtrees add about 1.2 ns, so those 3,792
+registers were clocked 0.5 to 0.9 ns after the test stages that read them,
+and those paths set the worst setup slack. The ECO clocks the 24 gates from
+higher up the macro tree instead, from the first net that arrives 0.8 ns
+earlier, through one new buffer per lane and gate kind beside that net's
+driver, so that the tree above keeps its load and its SRAMs keep their clock.
+
 The bank data register takes the SRAM output at the macro pins with about
 1.1 ns to spare. Skew between a macro's clock pin and its data register eats
 into that margin, so both hang on the same branch of their channel.
@@ -544,7 +553,8 @@ clock tree       output link registers, capture branch, repair at the slow
 routing          global routing capacity, antenna repair after detailed
                  routing
 ECO              extraction, out_clk clock delay, capture branch, scan chain
-                 end, sizing for slew, reset trees, setup and hold repair,
+                 end, sizing for slew, slot gate clocks, reset trees, setup
+                 and hold repair,
                  overlaps, names, placement and routing of what changed,
                  antennas, fill cells
 finish           extraction, GDS, then the seal ring and fill
