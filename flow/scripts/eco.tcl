@@ -39,7 +39,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 # OUTPUT LINK CLOCK
 # The out_clk register launches the forwarded clock. Delay cells in front of its clock pin move out_clk later
 # against the 33 data and valid registers on the same leaf nets, which turns hold margin into setup margin across
-# the window (doc/plan.rst, Output link). The cells of ECO_OUT_CLK_DELAY_CELLS are chained in that order; none is
+# the window (doc/plan.rst, clk_out). The cells of ECO_OUT_CLK_DELAY_CELLS are chained in that order; none is
 # added when it is empty.
 proc eco_pad_driver {port} {
   set block [ord::get_db_block]
