@@ -515,7 +515,12 @@ starts 0.67 ns late (4.22 against 3.55 ns). With 0.25 ns of setup
 uncertainty, about 0.28 ns is left for clock skew between the registers and
 the difference in their clock-to-output delays. A buffer between the
 out_clk register and its pad, tried at the tree, made both setup and hold
-worse, since it changes the pad's input slew as well as its delay.
+worse, since it changes the pad's input slew as well as its delay. The ECO
+instead puts two sg13g2_buf_1 in front of the out_clk register's clock pin,
+which moves out_clk about 0.32 ns later at slow and 0.16 ns at fast against
+the data registers. That turns hold margin into setup margin. Sign-off run signoff-4 reads
++0.075 ns of setup (out_data[27]) and +0.141 ns of hold on the output link
+at the slow corner.
 
 These paths are judged with one corner loaded. With the slow and fast
 corners in one session the forwarded clock's latency mixes them and the

@@ -1,8 +1,8 @@
 Per-bank request and return slack
 =================================
 
-Written by make bank-slack (flow/scripts/bank_slack.tcl) on the final layout of run eco-main (commit
-0d18539), with the slow-corner parasitics (maximum RC) that sign-off run signoff-3 extracted from it. Only the
+Written by make bank-slack (flow/scripts/bank_slack.tcl) on the final layout of run eco-gates (commit
+4ac63c8), with the slow-corner parasitics (maximum RC) that sign-off run signoff-4 extracted from it. Only the
 tables of its report are copied here.
 
 .. table:: Slow-corner setup slack (ns) by bank, parasitics from slow_1p08V_125C.spef, propagated clocks, 6_final.odb
@@ -10,10 +10,10 @@ tables of its report are copied here.
    ==== ======= ======== ========== ========== ========= ======
    Bank Request From     Lanes only SRAM input SRAM read Return
    ==== ======= ======== ========== ========== ========= ======
-   0    0.359   crossbar 0.569      3.894      1.443     3.465
-   1    0.326   crossbar 0.569      3.922      1.450     2.833
-   2    0.434   crossbar 0.530      4.930      1.343     3.394
-   3    0.075   crossbar 0.205      5.350      1.382     2.959
+   0    0.383   crossbar 0.597      4.319      1.389     3.505
+   1    0.562   crossbar 0.798      3.918      1.342     2.700
+   2    0.437   crossbar 0.527      4.910      1.331     3.339
+   3    0.502   crossbar 0.626      5.350      1.373     2.934
    ==== ======= ======== ========== ========== ========= ======
 
 .. table:: Endpoints reached out of endpoints listed

@@ -28,3 +28,5 @@ eco-main,ECO on route-main (8 threads) finish and extraction,-0.791,-34.313,0.00
 signoff-3,sign-off (full run; 14 jobs) on eco-main,-0.791,-34.3,0.008,,,0,,LVS 26 of 26; DRC: no counted marker (Pad.fR 1283 inside the kit's pad cells not counted); all decks finished (7830 s); SIGNOFF FAIL,71545,1.392,passes now: hold in both modes; DRC (fill spacing); shift port skew (0.38 ns); fails: setup (-0.791 ns 134 endpoints); out_data[27] -0.028 ns; electrical 72 slew 13 cap; clock pin slew (391 ps 104 pins); top layer; drc and slack failed only on pending rows that no longer fail (removed)
 cts-gate-trials,clock tree only (2 threads) on route-main's placement,-5.537,,,,,,,not run,,,placement estimates before repair; -balance_levels left the tree unchanged (box registers 0.82 ns after the test stages' median); buffer distance 200 cut that gap to 0.61 ns; the 24 slot clock gates re-hung on level-2 nets of the macro tree cut it to 0.26 ns (0.20 ns at distance 200) but put 600 to 900 um of wire on those nets and clocked the writer queue registers 0.2 ns later; not in main
 eco-gates-trial,ECO on route-main (6 threads) finish and extraction,-0.596,-14.613,-0.022,,,0,,0 router markers; 0 antenna nets after 3 rounds (55 8 1 nets),,,ECO of commit 0d18539 plus a trial section (not in main) that moves the 24 slot clock gates' clock inputs up the macro tree by 0.6 ns; one corner per session at max and min RC: setup -0.596 (TNS -14.6) against -0.791 (TNS -34.3) without it; worst path now box_pick into t1_shift (launch 3.125 ns capture 2.463 ns); hold -0.022 slow and -0.017 fast at bank 1 SRAM A_DIN[8] and A_DIN[10] (the SRAM clocks share the macro tree nets that took the gates); 167 slew and 57 capacitance pins at slow; not signed off
+eco-gates,ECO on route-main (6 threads) finish and extraction,-0.854,-23.835,0.027,,,0,,0 router markers; 0 antenna nets after 3 rounds (57 13 3 nets),73517,1.398,ECO of commit 4ac63c8: slot gates clocked from higher up the macro tree through 6 buffers (box registers' median clock 3.64 to 3.02 ns); two buf_1 before out_clk's register; one corner per session at max and min RC; 442 hold buffers and three of them on the worst path (box_word[64] into t1_shift_select[44]); out_data[27] +0.075; slow hold +0.141
+signoff-4,sign-off (full run; 7 jobs) on eco-gates,-0.854,-23.8,0.027,,,0,,LVS 26 of 26; DRC: no counted marker; all decks finished (7111 s); SIGNOFF FAIL,73517,1.398,passes now: output link setup (+0.075 ns) and its pending row removed; shift port skew 0.15 ns; fails: setup (-0.854 ns 113 endpoints TNS -23.8); electrical 60 slew 11 cap; clock pin slew (378 ps 110 pins); top layer; own checks pass (scan shift; utilization 59.58%; keep-out; current 0.920; TM2.bR; per-bank table positive)
