@@ -45,6 +45,16 @@ read_sdc $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# TREE ADJUSTMENTS
+source $::env(TREE_TCL)
+
+# ELECTRICAL
+# Sign-off reads the slow corner at maximum RC, about 12% over the nominal extraction, on routed wires that run
+# longer than the placement estimates. The repair on the routed database can only resize, so long nets are
+# buffered here with margin on the slew and capacitance limits.
+repair_design -slew_margin $::env(TREE_SLEW_MARGIN) -cap_margin $::env(TREE_CAP_MARGIN)
+estimate_parasitics -placement
+
 # OUTPUT LINK
 # With the slow and fast corners in one session the forwarded clock's latency mixes them, so the output link's
 # paths read about 5 ns wrong in both directions, and repair would pad or size them for nothing. They are left

@@ -12,6 +12,20 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export TREE_SDC_FILE = $(FLOW_SDC_DIR)/flow.sdc
 export HOLD_SLACK_MARGIN = 0.05
 
+# TREE ADJUSTMENTS
+export TREE_TCL = $(FLOW_DIR)/scripts/cts_tree.tcl
+# A sink farther than this from its driver goes behind a new leaf buffer.
+export TREE_LEAF_REACH = 150
+export TREE_LEAF_BUFFER = sg13g2_buf_8
+# The buffer that clocks the slot gates from higher up the macro tree, and its delay with the wire to the gates
+# and their own leaf buffer, measured on the placed tree.
+export TREE_GATE_BUFFER = sg13g2_buf_16
+export TREE_GATE_BUFFER_DELAY = 0.35
+# Margins in percent for the electrical repair after the tree. Sign-off read up to 19% over the slew limit and
+# 14% over the capacitance limit on nets that the flow had judged within them.
+export TREE_SLEW_MARGIN = 25
+export TREE_CAP_MARGIN = 25
+
 # REPORTS
 # From the clock tree on, the stage figures come from make stage-report, so the flow's metrics, several minutes
 # a stage on this design, are left out.

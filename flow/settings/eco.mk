@@ -5,7 +5,3 @@
 export ECO_OUT_CLK_DELAY_CELL = sg13g2_buf_1
 # Rounds of diodes and rerouting after the ECO's detailed routing, as at the routing stage.
 export ECO_ANTENNA_ROUNDS = 5
-# How much earlier the slots' clock gates are clocked, and the buffer that drives them (flow/scripts/eco.tcl,
-# GATED BRANCHES).
-export ECO_GATE_SHIFT = 0.8
-export ECO_GATE_BUFFER = sg13g2_buf_16
