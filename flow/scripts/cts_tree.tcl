@@ -124,9 +124,9 @@ estimate_parasitics -placement
 # FAR SINKS
 # The tree builder hangs some registers directly on a branch net of its upper levels, up to 1.3 mm from the
 # branch buffer, mostly where the branch buffer had to leave a macro (the bank channels) and on the output link's
-# leaves around the keep-out. Their clock pins then see 250 to 500 ps of slew. Sinks farther than
-# TREE_LEAF_REACH from their driver are gathered, by nearness, into groups of at most 8 behind a new buffer at
-# the group's centre.
+# leaves around the keep-out. Their clock pins then see 250 to 500 ps of slew. Register, latch and clock gate
+# pins farther than TREE_LEAF_REACH from their driver are gathered, by nearness, into groups of at most 8 behind a
+# new buffer at the group's centre. Macros and the clock muxes stay where the tree builder put them.
 set reach [expr {round($::env(TREE_LEAF_REACH) * [$block getDbUnitsPerMicron])}]
 set leaf_master [$db findMaster $::env(TREE_LEAF_BUFFER)]
 set leaf_count 0
@@ -145,10 +145,13 @@ foreach net [$block getNets] {
     if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq [[$driver getInst] getName]} {
       continue
     }
-    if {[string match clkbuf_* [[$iterm getInst] getName]] || [string match cts_* [[$iterm getInst] getName]]} {
+    if {![regexp {^sg13g2_(sdf|dl|slgcp)} [[[$iterm getInst] getMaster] getName]]} {
       continue
     }
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
     if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
       lappend far [list $x $y $iterm]
     }
