@@ -459,13 +459,24 @@ gate drives a subtree of its own below the trunk. The Liberty fanout limit of
 
 The tree step treats the walk-slot gates of the lanes' box and node buffer
 registers like macros and hangs them on leaves of the macro tree, at about
-2.3 ns at the slow corner. Their subtrees add about 1.2 ns, so those 3,792
-registers were clocked 0.5 to 0.9 ns after the test stages that read them,
-and those paths set the worst setup slack. The ECO clocks the 24 gates from
-higher up the macro tree instead, from the first net that arrives 0.8 ns
-earlier, through one new buffer per lane and gate kind beside that net's
-driver, so that the tree above keeps its load and its SRAMs keep their clock.
+2.5 ns at the slow corner. Their subtrees add about 1.2 to 1.5 ns, so those
+3,792 registers came 0.5 to 0.8 ns after the rest of the register tree, and
+the paths from them into the first test stage set the worst setup slack. The
+repair hook (flow/scripts/cts_tree.tcl) clocks each of the 24 gates from the
+macro tree net whose arrival, with its own subtree's delay and a new buffer,
+comes nearest the register tree's median. One buffer beside that net's
+driver takes the gates of one lane and kind, so the tree above keeps its
+load and the SRAMs on it keep their clock. On the placed tree the box
+registers' median moved from 4.08 to 3.31 ns against 3.28 ns for the other
+registers.
 
+The tree step also hangs some registers directly on upper branch nets, up
+to 1.3 mm from their buffer, mostly in the bank channels, where the branch
+buffer had to leave the macro, and on the output link's leaves around the
+keep-out. The hook puts every register, latch and gate pin that lies more
+than 150 um from its driver behind a new leaf buffer at the centre of a
+group of at most 8. On the placed tree no clock pin is then over 150 ps of
+slew at the slow corner (39 before).
 The bank data register takes the SRAM output at the macro pins with about
 1.1 ns to spare. Skew between a macro's clock pin and its data register eats
 into that margin, so both hang on the same branch of their channel.
@@ -548,20 +559,23 @@ floorplan        pad ring, keep-out, scan replacement, macros, power grid,
                  routing tracks
 placement        fixed registers at pads and macros, scan stitching, regions,
                  region cells fixed after legalization
-clock tree       output link registers, capture branch, repair at the slow
-                 and fast corners
+clock tree       output link registers, capture branch, slot gate clocks,
+                 far sinks, electrical repair with margin, timing repair at
+                 the slow and fast corners
 routing          global routing capacity, antenna repair after detailed
                  routing
 ECO              extraction, out_clk clock delay, capture branch, scan chain
-                 end, sizing for slew, slot gate clocks, reset trees, setup
-                 and hold repair,
+                 end, sizing for slew, reset trees, setup and hold repair,
                  overlaps, names, placement and routing of what changed,
                  antennas, fill cells
 finish           extraction, GDS, then the seal ring and fill
 ================ ============================================================
 
-Timing is repaired after the tree, at the slow and fast corners together,
-with a hold margin of 50 ps. Two groups of paths are left out of that
+After the tree, long nets are buffered again with 25% margin on the slew
+and capacitance limits, since sign-off reads the slow corner at maximum RC
+on routed wires, and the ECO on the routed database can only resize. Timing
+is then repaired at the slow and fast corners together, with a hold margin
+of 50 ps. Two groups of paths are left out of that
 repair, each with its reason in the hook. The output link's paths read
 about 5 ns wrong when both corners are loaded, because the forwarded
 clock's latency mixes them. scan_en is free in the flow only so that the
