@@ -467,7 +467,7 @@ macro tree net whose arrival, with its own subtree's delay and a new buffer,
 comes nearest the register tree's median. One buffer beside that net's
 driver takes the gates of one lane and kind, so the tree above keeps its
 load and the SRAMs on it keep their clock. On the placed tree the box
-registers' median moved from 4.08 to 3.31 ns against 3.28 ns for the other
+registers' median moved from 3.98 to 3.38 ns against 3.28 ns for the other
 registers.
 
 The tree step also hangs some registers directly on upper branch nets, up
