@@ -477,6 +477,7 @@ keep-out. The hook puts every register, latch and gate pin that lies more
 than 150 um from its driver behind a new leaf buffer at the centre of a
 group of at most 8. On the placed tree no clock pin is then over 150 ps of
 slew at the slow corner (39 before).
+
 The bank data register takes the SRAM output at the macro pins with about
 1.1 ns to spare. Skew between a macro's clock pin and its data register eats
 into that margin, so both hang on the same branch of their channel.
@@ -529,9 +530,9 @@ out_clk register and its pad, tried at the tree, made both setup and hold
 worse, since it changes the pad's input slew as well as its delay. The ECO
 instead puts two sg13g2_buf_1 in front of the out_clk register's clock pin,
 which moves out_clk about 0.32 ns later at slow and 0.16 ns at fast against
-the data registers. That turns hold margin into setup margin. Sign-off run signoff-4 reads
-+0.075 ns of setup (out_data[27]) and +0.141 ns of hold on the output link
-at the slow corner.
+the data registers. That turns hold margin into setup margin. Sign-off
+run signoff-4 reads +0.075 ns of setup (out_data[27]) and +0.141 ns of
+hold on the output link at the slow corner.
 
 These paths are judged with one corner loaded. With the slow and fast
 corners in one session the forwarded clock's latency mixes them and the
