@@ -30,3 +30,6 @@ cts-gate-trials,clock tree only (2 threads) on route-main's placement,-5.537,,,,
 eco-gates-trial,ECO on route-main (6 threads) finish and extraction,-0.596,-14.613,-0.022,,,0,,0 router markers; 0 antenna nets after 3 rounds (55 8 1 nets),,,ECO of commit 0d18539 plus a trial section (not in main) that moves the 24 slot clock gates' clock inputs up the macro tree by 0.6 ns; one corner per session at max and min RC: setup -0.596 (TNS -14.6) against -0.791 (TNS -34.3) without it; worst path now box_pick into t1_shift (launch 3.125 ns capture 2.463 ns); hold -0.022 slow and -0.017 fast at bank 1 SRAM A_DIN[8] and A_DIN[10] (the SRAM clocks share the macro tree nets that took the gates); 167 slew and 57 capacitance pins at slow; not signed off
 eco-gates,ECO on route-main (6 threads) finish and extraction,-0.854,-23.835,0.027,,,0,,0 router markers; 0 antenna nets after 3 rounds (57 13 3 nets),73517,1.398,ECO of commit 4ac63c8: slot gates clocked from higher up the macro tree through 6 buffers (box registers' median clock 3.64 to 3.02 ns); two buf_1 before out_clk's register; one corner per session at max and min RC; 442 hold buffers and three of them on the worst path (box_word[64] into t1_shift_select[44]); out_data[27] +0.075; slow hold +0.141
 signoff-4,sign-off (full run; 7 jobs) on eco-gates,-0.854,-23.8,0.027,,,0,,LVS 26 of 26; DRC: no counted marker; all decks finished (7111 s); SIGNOFF FAIL,73517,1.398,passes now: output link setup (+0.075 ns) and its pending row removed; shift port skew 0.15 ns; fails: setup (-0.854 ns 113 endpoints TNS -23.8); electrical 60 slew 11 cap; clock pin slew (378 ps 110 pins); top layer; own checks pass (scan shift; utilization 59.58%; keep-out; current 0.920; TM2.bR; per-bank table positive)
+tree-cts,clock tree with repair (8 threads) on route-main's placement,-0.463,-1.374,0.046,,,,,not run,,,tree adjustments of commit 54c942a (cts_tree.tcl); placement estimates at slow; core clock -0.130 (in_ready -0.463 as in route-main); box registers' median clock 3.38 ns against 3.28 for the register tree (3.98 before); 0 clock pins over 150 ps at slow (39 before) and 0 over 200 um from their driver (362); 1 slew and 0 capacitance misses besides pads (34 and 2); 1960 hold buffers (2660)
+tree-grt,global route (8 threads),-1.715,-246.657,-0.528,,,0,,not run,,,global routing parasitics (which read bank 1's long clock nets about 0.8 ns slower than extraction in route-main); 23 slew and 10 capacitance misses besides pads (148 and 54 in route-main at this stage)
+tree-route,detailed route (8 threads) and extraction,-2.227,,-0.110,,,0,,0 markers; 0 antenna nets after the antenna rounds,,,2 h 15 min; maximum RC at slow one corner per session; gated registers level with the test stages (box 2.96 node buffer 2.89 test stage 2.89 ns); worst path box_pick[45] into t1_shift[2] through a nand3_1 driving 0.216 pF over 500 um that the repair after the tree left unbuffered (route-main had a buf_4 there); ECO stage running at landing

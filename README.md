@@ -8,9 +8,9 @@ SRAM banks and return each group's interaction list over a 32-bit DDR output
 link. The chip is built in IHP SG13G2 with OpenROAD-flow-scripts as one flat
 level, twe_chip, with its pad ring for a 100-lead QFN, at 118 MHz.
 
-![Routed and filled layout](runs/eco-main.png)
+![Routed and filled layout](runs/eco-gates.png)
 
-The full chip as judged in run signoff-3 (cells shown): 92 pads, the eight
+The full chip as judged in run signoff-4 (cells shown): 92 pads, the eight
 node-bank macros in four pairs in the south half with their register
 channels, the two list-buffer macros in the north, the two lanes side by
 side between them, the output register strip along the east and north
@@ -20,30 +20,33 @@ edges, and the 350 um keep-out in the north-east corner.
 
 Bench figures are from `signoff run signoff/twe_chip.toml --only
 lock,design,bench` on commit a5a621b. Sign-off figures are from run
-signoff-3, a full `signoff run` on the routed, sealed and filled GDS of
-run eco-main: the committed flow through routing (route-main) and the ECO
-stage of commit 0d18539 (runs/eco-2.rst). The chip is not signed off:
-signoff-3 ends SIGNOFF FAIL (runs/signoff-3.rst, figures in
-runs/signoff.csv), and every miss is listed in signoff/pending.
+signoff-4, a full `signoff run` on the routed, sealed and filled GDS of
+run eco-gates: the flow of commit 4ac63c8 through routing (route-main) and
+its ECO stage (runs/eco-3.rst). The chip is not signed off: signoff-4 ends
+SIGNOFF FAIL (runs/signoff-4.rst, figures in runs/signoff.csv), and every
+miss is listed in signoff/pending. The flow on main has since moved the
+clock tree adjustments into the tree step (runs/tree-1.rst); that flow has
+been run through routing and its ECO's own session, not through sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | -0.791 ns, 134 of 22,790 endpoints, TNS -34.3 ns (slot box registers into the first test stage; -0.882 ns and -82.0 ns in signoff-2) | signoff-3 |
-| in_ready, 4 ns board delay into 8 pF | met at the link clock | met | signoff-3 |
-| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | setup -0.028 ns at slow (out_data[27], 1 of 38), hold met; port skew met | signoff-3 |
-| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-3 |
-| Hold, every corner | >= 0 with 50 ps uncertainty | met in both modes (-0.067 ns at fast in signoff-2) | signoff-3 |
-| Scan shift at 20 MHz | met | recovery, scan-input hold and scan port skew met (1.73 ns against 1.5 ns in signoff-2); four chains of 2,739 flops shift through in simulation | signoff-3; make scan-shift on eco-main |
-| Bank request and return slack, each bank | positive at one latency, routed | request +0.075 to +0.434 ns, return +2.833 to +3.465 ns, SRAM read +1.343 to +1.450 ns; every column positive (runs/bank-slack.rst) | make bank-slack on eco-main with signoff-3's slow parasitics |
+| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | -0.854 ns, 113 of 22,789 endpoints, TNS -23.8 ns (slot box registers into the first test stage through three hold delay cells; -0.791 ns and -34.3 ns in signoff-3) | signoff-4 |
+| in_ready, 4 ns board delay into 8 pF | met at the link clock | met | signoff-4 |
+| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | met at every corner: setup +0.075 ns and hold +0.141 ns at slow; port skew met | signoff-4 |
+| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-4 |
+| Hold, every corner | >= 0 with 50 ps uncertainty | met in both modes (+0.027 ns at fast) | signoff-4 |
+| Scan shift at 20 MHz | met | recovery, scan-input hold and scan port skew met (0.15 ns against 1.5 ns); four chains of 2,739 flops shift through in simulation | signoff-4; make scan-shift on eco-gates |
+| Bank request and return slack, each bank | positive at one latency, routed | request +0.383 to +0.562 ns, return +2.700 to +3.505 ns, SRAM read +1.331 to +1.389 ns; every column positive (runs/bank-slack.rst) | make bank-slack on eco-gates with signoff-4's slow parasitics |
 | Bank read latency | at most 4 cycles, same for every bank | 4 in every bank | bench test=workload |
 | Skip loop | at most 7 cycles | 7 | bench test=workload |
 | Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | bench test=workload |
-| Core utilization | 52% at the outline | 52.0% at placement, 59.45% in the final layout (cells and macros over the core less the keep-out) | scripts/check_layout.py on eco-main |
-| Cells | about 30,000 | 35,380 flat count with two lanes; 71,545 in the final layout with scan, the clock trees, repair and hold buffers (1.383 mm2), plus 1,613 antenna diodes | synthesis-lanes-3, eco-main |
-| Routing | no overflow, no marker | 0 overflowed gcells at global route; 0 router markers; 0 antenna nets after the ECO's three antenna rounds | grt-07b19ed, route-main, eco-main |
-| Static IR drop | at most 3% per rail | VDD 0.89%, VSS 0.69%, fed at the six supply pad pairs; power 169.6 mW | signoff-3 |
-| Electrical | within Liberty's limits | 72 slew and 13 capacitance pins over at slow (72 and 90 in signoff-2) | signoff-3 |
-| DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26). DRC finds no counted marker (57 fill-spacing markers in signoff-2). The 1,283 markers of the kit's recommended pad exit-length rules (Pad.fR) lie inside the kit's pad cells, where a bond pad meets its IO cell, and sign-off does not count them | signoff-3 |
+| Core utilization | 52% at the outline | 52.0% at placement, 59.58% in the final layout (cells and macros over the core less the keep-out) | scripts/check_layout.py on eco-gates |
+| Cells | about 30,000 | 35,380 flat count with two lanes; 73,517 placed cells in the final layout with scan, the clock trees, repair and hold buffers (1.398 mm2 of cell area, as sign-off counts them) | synthesis-lanes-3, signoff-4 |
+| Routing | no overflow, no marker | 0 overflowed gcells at global route; 0 router markers; 0 antenna nets after the ECO's three antenna rounds | grt-07b19ed, route-main, eco-gates |
+| Static IR drop | at most 3% per rail | VDD 0.89%, VSS 0.70%, fed at the six supply pad pairs; power 169.8 mW | signoff-4 |
+| Electrical | within Liberty's limits | 60 slew and 11 capacitance pins over at slow (72 and 13 in signoff-3) | signoff-4 |
+| Clock pin slew | at most 150 ps at typical | 378 ps, 110 of 10,958 pins over | signoff-4 |
+| DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26). DRC finds no counted marker. The 1,283 markers of the kit's recommended pad exit-length rules (Pad.fR) lie inside the kit's pad cells, where a bond pad meets its IO cell, and sign-off does not count them | signoff-4 |
 
 ## Status
 
@@ -55,7 +58,7 @@ Closed:
 - RTL of every unit at full size, LANES = 2, and the top-level testbench
   with twelve runs; coverage (90% bar) and mutants (28 of 30, 20 of 20 in
   control logic) are in the landing checks; gate-level simulation passes
-  every run on the synthesized and the final netlist (signoff-3);
+  every run on the synthesized and the final netlist (signoff-4);
 - RTL freeze at commit 3278426, with the die (2,950 x 2,950 um) and the
   core (2,229.60 x 2,226.42 um at 360.00, 362.88) fixed (runs/freeze.rst);
 - the flow from synthesis to a routed, sealed and filled GDS, each stage
@@ -68,42 +71,50 @@ Closed:
   pins; a 50 um strip for the output registers level with their pads;
   global route without overflow;
 - metal fill along each layer's routing direction, with bars of
-  neighbouring pieces kept 0.6 um apart: the density deck of signoff-3
-  finds no marker;
+  neighbouring pieces kept 0.6 um apart: the density deck finds no marker;
 - clock-domain crossings listed with their schemes (crossings 5 of 5);
-- the ECO stage on the routed database (runs/eco-1.rst, runs/eco-2.rst),
+- the ECO stage on the routed database (runs/eco-1.rst to eco-3.rst),
   which repairs on the extracted parasitics of each corner (maximum RC at
   slow, minimum RC at fast, as sign-off reads them): sizing for slew and
   setup, the reset trees held to the shift mode's bound, a buffer that
   takes the link tree's far roots off the capture branch, the scan chain
-  end, hold repair with the scan inputs, antenna rounds. In signoff-3 hold
-  passes at every corner and in both modes, and so do in_ready and the
-  scan port skew;
+  end, two delay cells before the out_clk register (the output link now
+  meets its window at every corner), hold repair with the scan inputs,
+  antenna rounds;
 - the per-bank request and return slack table on the routed layout,
   positive for every bank with sign-off's slow-corner parasitics;
 - the project's own layout checks (scripts/check_layout.py) on the final
-  layout of eco-main: utilization 59.45% (52.0% at placement), keep-out
-  clear, current density at 0.918 of the technology LEF's DC limit with
-  signoff-3's currents, TM2.bR clear. No SDC limits clock-path slew, so
+  layout of eco-gates: utilization 59.58% (52.0% at placement), keep-out
+  clear, current density at 0.920 of the technology LEF's DC limit with
+  signoff-4's currents, TM2.bR clear. No SDC limits clock-path slew, so
   that check does not apply.
 
 Open (signoff/pending holds each with its figure):
-- setup at slow, -0.791 ns over 134 endpoints. The worst paths start at the
-  slots' box registers, which sit behind clock gates that the tree builder
-  put on the macro tree, and whose gated subtrees clock them 0.6 to 1.0 ns
-  after the test stages that read them. The paths into those registers
-  have over 1.5 ns to spare. A trial that clocks the slot gates 0.6 ns
-  earlier on the routed database read -0.596 ns, with two new hold misses
-  of 0.022 ns at bank 1's SRAM inputs (eco-gates-trial, runs/eco-2.rst),
-  and is not in main;
-- one output link bit at slow (-0.028 ns);
-- 72 slew and 13 capacitance misses at slow, on nets driven by cells that
-  have no larger size over long wires, and on SRAM inputs. The ECO can
-  only size (a buffer added on the routed database reads no wire until it
-  is routed), and the flow skips the repair after global routing;
-- clock pin slew at 104 pins (391 ps typical against 150 ps): registers
-  hung directly on upper nets of the register tree, gated leaves spanning
-  up to 570 um, and one output link leaf over 1.28 mm;
+- setup at slow, -0.854 ns over 113 endpoints. In eco-gates the ECO clocked
+  the 24 slot gates from higher up the macro tree, so the box registers'
+  median clock moved from 3.64 to 3.02 ns, level with the first test stage,
+  and TNS fell from -34.3 to -23.8 ns. But their short paths into the test
+  stage then missed hold at fast, and the hold repair put delay cells on
+  the shared start of those paths (2.3 ns on the worst one). The box select
+  registers into the test stage follow at about -0.65 ns;
+- the flow on main now makes the gate move at the tree step, where the
+  repair after the tree sees every wire, and puts far register pins behind
+  leaf buffers (runs/tree-1.rst). On the placed tree that removed every
+  clock pin over 150 ps (39 before) and left one slew and no capacitance
+  miss; routed at maximum RC the gated registers sit with the test stages
+  (2.96 against 2.89 ns), but setup reads -2.227 ns before the ECO
+  (-1.878 ns for route-main), because a box select gate (nand3_1) drives a
+  500 um net that the repair after the tree, on placement estimates, no
+  longer buffered. Next: a wire length limit or global-route parasitics
+  for the repair after the tree, and the box select logic placed with its
+  test stage;
+- 60 slew and 11 capacitance misses at slow, on nets driven by cells that
+  have no larger size over long wires, and on SRAM inputs driven by hold
+  delay cells. The ECO can only size (a buffer added on the routed
+  database reads no wire until it is routed);
+- clock pin slew at 110 pins (378 ps typical against 150 ps) in signoff-4,
+  from registers hung on upper nets of the tree, which the tree step on
+  main now handles;
 - the 66 signal ports stand on the bond pads' TopMetal2, which the locked
   top routing layer (Metal5) counts;
 - mutant survivors: dispatch rotation (lane 0 first) and the prefetch
