@@ -1,10 +1,11 @@
 Clock tree 1: slot gate clocks and far sinks at the tree step
 =============================================================
 
-Runs tree-cts, tree-grt and tree-route of the runs table: the flow's clock
-tree, global and detailed routing steps with the tree adjustments of
-flow/scripts/cts_tree.tcl (commit 54c942a), from the placement of
-route-main.
+Runs tree-cts, tree-grt, tree-route and tree-eco of the runs table: the
+flow's clock tree, global and detailed routing steps with the tree
+adjustments of flow/scripts/cts_tree.tcl (commit 54c942a), from the
+placement of route-main, then the ECO stage, finish and seal of main's
+flow.
 
 Cause
 -----
@@ -130,3 +131,33 @@ was added, and the extracted net is about twice its placement estimate.
 The repair after the tree therefore needs to see such nets: a wire length
 limit on the electrical repair, or repair on the global router's
 parasitics, and the box select logic placed with its test stage.
+
+ECO and finish
+--------------
+
+The ECO stage (8 threads) then ran on tree-route with the ECO of main's
+flow, which no longer moves the gates. It resized 39 drivers for slew
+(249 on route-main), added 1,842 nets' worth of rerouting and needed one
+antenna round. On its final layout, extracted by the flow and timed one
+corner per session with the capacitance scaled as sign-off scales it:
+
+============================== ============= ============= =============
+Final layout                   eco-main      eco-gates     tree-eco
+============================== ============= ============= =============
+setup WNS, slow                -0.791 ns     -0.854 ns     -0.978 ns
+setup TNS, slow                -34.3 ns      -23.8 ns      -40.8 ns
+hold WNS, fast and slow        +0.008, +0.158 +0.027, +0.141 +0.045, +0.121
+out_data setup, slow           -0.028 ns     +0.075 ns     +0.081 ns
+slew and cap misses, slow      72, 13 (sign-off) 58, 10     23, 2
+clock pins over 150 ps, typ.   104 (sign-off) 116          0
+============================== ============= ============= =============
+
+Slew and capacitance are counted here without the pads, whose board load
+sign-off exempts. On eco-gates this count gave 58 and 10 where signoff-4
+gave 60 and 11, and 116 clock pins where signoff-4 gave 110. Every column
+of the per-bank table stays positive (request +0.212 to +0.303 ns, return
++3.237 to +3.752 ns).
+
+Every remaining setup miss now runs from the box and node select
+registers (box_pick, node_pick) into the first test stage, the paths of
+the unbuffered select nets above. tree-eco has not been through sign-off.
