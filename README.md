@@ -26,7 +26,7 @@ its ECO stage (runs/eco-3.rst). The chip is not signed off: signoff-4 ends
 SIGNOFF FAIL (runs/signoff-4.rst, figures in runs/signoff.csv), and every
 miss is listed in signoff/pending. The flow on main has since moved the
 clock tree adjustments into the tree step (runs/tree-1.rst); that flow has
-been run through routing and its ECO's own session, not through sign-off.
+been run through the ECO and the seal (run tree-eco), not through sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -98,23 +98,25 @@ Open (signoff/pending holds each with its figure):
   the shared start of those paths (2.3 ns on the worst one). The box select
   registers into the test stage follow at about -0.65 ns;
 - the flow on main now makes the gate move at the tree step, where the
-  repair after the tree sees every wire, and puts far register pins behind
-  leaf buffers (runs/tree-1.rst). On the placed tree that removed every
-  clock pin over 150 ps (39 before) and left one slew and no capacitance
-  miss; routed at maximum RC the gated registers sit with the test stages
-  (2.96 against 2.89 ns), but setup reads -2.227 ns before the ECO
-  (-1.878 ns for route-main), because a box select gate (nand3_1) drives a
-  500 um net that the repair after the tree, on placement estimates, no
-  longer buffered. Next: a wire length limit or global-route parasitics
-  for the repair after the tree, and the box select logic placed with its
-  test stage;
+  repair after the tree sees every wire, puts far register pins behind
+  leaf buffers and buffers long nets with margin (runs/tree-1.rst). Its
+  final layout (tree-eco), timed one corner per session as sign-off times
+  it, has no clock pin over 150 ps at typical (116 on eco-gates), 23 slew
+  and 2 capacitance misses at slow besides pads (58 and 10), hold and the
+  output link met, and setup -0.978 ns (TNS -40.8 ns). Every remaining
+  miss runs from the box and node select registers into the first test
+  stage: with the clocks balanced, the repair after the tree no longer
+  buffered a select gate (nand3_1) that drives a 500 um net, which
+  extracts at about twice its placement estimate. Next: a wire length
+  limit or global-route parasitics for that repair, and the select logic
+  placed with its test stage. tree-eco has not been through sign-off;
 - 60 slew and 11 capacitance misses at slow, on nets driven by cells that
   have no larger size over long wires, and on SRAM inputs driven by hold
   delay cells. The ECO can only size (a buffer added on the routed
   database reads no wire until it is routed);
 - clock pin slew at 110 pins (378 ps typical against 150 ps) in signoff-4,
-  from registers hung on upper nets of the tree, which the tree step on
-  main now handles;
+  from registers hung on upper nets of the tree; none on tree-eco by the
+  project's own count, not yet by sign-off;
 - the 66 signal ports stand on the bond pads' TopMetal2, which the locked
   top routing layer (Metal5) counts;
 - mutant survivors: dispatch rotation (lane 0 first) and the prefetch
