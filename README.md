@@ -115,8 +115,8 @@ Open (signoff/pending holds each with its figure):
   delay cells. The ECO can only size (a buffer added on the routed
   database reads no wire until it is routed);
 - clock pin slew at 110 pins (378 ps typical against 150 ps) in signoff-4,
-  from registers hung on upper nets of the tree; none on tree-eco by the
-  project's own count, not yet by sign-off;
+  from registers hung on upper nets of the tree; none on tree-eco in a one-corner
+  count at typical on its extraction, not yet by sign-off;
 - the 66 signal ports stand on the bond pads' TopMetal2, which the locked
   top routing layer (Metal5) counts;
 - mutant survivors: dispatch rotation (lane 0 first) and the prefetch
