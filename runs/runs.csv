@@ -34,3 +34,4 @@ tree-cts,clock tree with repair (8 threads) on route-main's placement,-0.463,-1.
 tree-grt,global route (8 threads),-1.715,-246.657,-0.528,,,0,,not run,,,global routing parasitics (which read bank 1's long clock nets about 0.8 ns slower than extraction in route-main); 23 slew and 10 capacitance misses besides pads (148 and 54 in route-main at this stage)
 tree-route,detailed route (8 threads) and extraction,-2.227,,-0.110,,,0,,0 markers; 0 antenna nets after the antenna rounds,,,2 h 15 min; maximum RC at slow one corner per session; gated registers level with the test stages (box 2.96 node buffer 2.89 test stage 2.89 ns); worst path box_pick[45] into t1_shift[2] through a nand3_1 driving 0.216 pF over 500 um that the repair after the tree left unbuffered (route-main had a buf_4 there); ECO stage running at landing
 tree-eco,ECO on tree-route (8 threads) finish and extraction,-0.978,-40.784,0.045,,,0,,0 router markers; 0 antenna nets after 1 round,,,ECO of main's flow (no gate section) on tree-route; one corner per session at max and min RC; slow hold +0.121; out_data[27] +0.081; 23 slew and 2 capacitance misses at slow besides pads (58 and 10 on eco-gates by the same count); 0 clock pins over 150 ps at typical (116 on eco-gates); every miss from box_pick or node_pick into the first test stage; per-bank table positive; not signed off
+signoff-5,sign-off (full run; 7 jobs) on tree-eco,-0.978,-40.8,0.045,,,0,,LVS 26 of 26; DRC: no counted marker; all decks finished (6735 s); SIGNOFF FAIL,72661,1.393,first sign-off of the tree adjustments (commit f2e446f): clock pin slew passes (126 ps worst at typical; 0 of 10958 pins over) and its pending row removed; fails: setup (-0.978 ns 129 endpoints TNS -40.8; every miss from the select registers into the first test stage); electrical 24 slew 2 cap at slow and 2 slew at typical; top layer; own checks pass (scan shift 4 chains; utilization 59.46%; keep-out; current 0.892; TM2.bR; per-bank table positive)
