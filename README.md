@@ -8,9 +8,9 @@ SRAM banks and return each group's interaction list over a 32-bit DDR output
 link. The chip is built in IHP SG13G2 with OpenROAD-flow-scripts as one flat
 level, twe_chip, with its pad ring for a 100-lead QFN, at 118 MHz.
 
-![Routed and filled layout](runs/eco-gates.png)
+![Routed and filled layout](runs/tree-eco.png)
 
-The full chip as judged in run signoff-4 (cells shown): 92 pads, the eight
+The full chip as judged in run signoff-5 (cells shown): 92 pads, the eight
 node-bank macros in four pairs in the south half with their register
 channels, the two list-buffer macros in the north, the two lanes side by
 side between them, the output register strip along the east and north
@@ -20,33 +20,31 @@ edges, and the 350 um keep-out in the north-east corner.
 
 Bench figures are from `signoff run signoff/twe_chip.toml --only
 lock,design,bench` on commit a5a621b. Sign-off figures are from run
-signoff-4, a full `signoff run` on the routed, sealed and filled GDS of
-run eco-gates: the flow of commit 4ac63c8 through routing (route-main) and
-its ECO stage (runs/eco-3.rst). The chip is not signed off: signoff-4 ends
-SIGNOFF FAIL (runs/signoff-4.rst, figures in runs/signoff.csv), and every
-miss is listed in signoff/pending. The flow on main has since moved the
-clock tree adjustments into the tree step (runs/tree-1.rst); that flow has
-been run through the ECO and the seal (run tree-eco), not through sign-off.
+signoff-5, a full `signoff run` on the routed, sealed and filled GDS of
+run tree-eco, which is the flow of commit f2e446f from synthesis to the
+seal (runs/tree-1.rst). The chip is not signed off: signoff-5 ends SIGNOFF
+FAIL (runs/signoff-5.rst, figures in runs/signoff.csv), and every miss is
+listed in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | -0.854 ns, 113 of 22,789 endpoints, TNS -23.8 ns (slot box registers into the first test stage through three hold delay cells; -0.791 ns and -34.3 ns in signoff-3) | signoff-4 |
-| in_ready, 4 ns board delay into 8 pF | met at the link clock | met | signoff-4 |
-| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | met at every corner: setup +0.075 ns and hold +0.141 ns at slow; port skew met | signoff-4 |
-| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-4 |
-| Hold, every corner | >= 0 with 50 ps uncertainty | met in both modes (+0.027 ns at fast) | signoff-4 |
-| Scan shift at 20 MHz | met | recovery, scan-input hold and scan port skew met (0.15 ns against 1.5 ns); four chains of 2,739 flops shift through in simulation | signoff-4; make scan-shift on eco-gates |
-| Bank request and return slack, each bank | positive at one latency, routed | request +0.383 to +0.562 ns, return +2.700 to +3.505 ns, SRAM read +1.331 to +1.389 ns; every column positive (runs/bank-slack.rst) | make bank-slack on eco-gates with signoff-4's slow parasitics |
+| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | -0.978 ns, 129 of 22,779 endpoints, TNS -40.8 ns, every miss from the box and node select registers into the first test stage (-0.854 ns, 113, -23.8 ns in signoff-4) | signoff-5 |
+| in_ready, 4 ns board delay into 8 pF | met at the link clock | met | signoff-5 |
+| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | met at every corner: setup +0.081 ns and hold +0.121 ns at slow; port skew 0.24 ns at slow | signoff-5 |
+| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-5 |
+| Hold, every corner | >= 0 with 50 ps uncertainty | met in both modes (+0.045 ns at fast) | signoff-5 |
+| Scan shift at 20 MHz | met | recovery, scan-input hold and scan port skew met (0.15 ns against 1.5 ns); four chains of 2,739 flops shift through in simulation | signoff-5; make scan-shift on tree-eco |
+| Bank request and return slack, each bank | positive at one latency, routed | request +0.212 to +0.303 ns, return +3.237 to +3.752 ns, SRAM read +1.312 to +1.393 ns; every column positive (runs/bank-slack.rst) | make bank-slack on tree-eco with signoff-5's slow parasitics |
 | Bank read latency | at most 4 cycles, same for every bank | 4 in every bank | bench test=workload |
 | Skip loop | at most 7 cycles | 7 | bench test=workload |
 | Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | bench test=workload |
-| Core utilization | 52% at the outline | 52.0% at placement, 59.58% in the final layout (cells and macros over the core less the keep-out) | scripts/check_layout.py on eco-gates |
-| Cells | about 30,000 | 35,380 flat count with two lanes; 73,517 placed cells in the final layout with scan, the clock trees, repair and hold buffers (1.398 mm2 of cell area, as sign-off counts them) | synthesis-lanes-3, signoff-4 |
-| Routing | no overflow, no marker | 0 overflowed gcells at global route; 0 router markers; 0 antenna nets after the ECO's three antenna rounds | grt-07b19ed, route-main, eco-gates |
-| Static IR drop | at most 3% per rail | VDD 0.89%, VSS 0.70%, fed at the six supply pad pairs; power 169.8 mW | signoff-4 |
-| Electrical | within Liberty's limits | 60 slew and 11 capacitance pins over at slow (72 and 13 in signoff-3) | signoff-4 |
-| Clock pin slew | at most 150 ps at typical | 378 ps, 110 of 10,958 pins over | signoff-4 |
-| DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26). DRC finds no counted marker. The 1,283 markers of the kit's recommended pad exit-length rules (Pad.fR) lie inside the kit's pad cells, where a bond pad meets its IO cell, and sign-off does not count them | signoff-4 |
+| Core utilization | 52% at the outline | 52.0% at placement, 59.46% in the final layout (cells and macros over the core less the keep-out) | scripts/check_layout.py on tree-eco |
+| Cells | about 30,000 | 35,380 flat count with two lanes; 72,661 placed cells in the final layout with scan, the clock trees, repair and hold buffers (1.393 mm2 of cell area, as sign-off counts them) | synthesis-lanes-3, signoff-5 |
+| Routing | no overflow, no marker | 0 overflowed gcells at global route; 0 router markers; 0 antenna nets after the ECO's antenna round | tree-grt, tree-route, tree-eco |
+| Static IR drop | at most 3% per rail | VDD 0.90%, VSS 0.70%, fed at the six supply pad pairs; power 170.2 mW | signoff-5 |
+| Electrical | within Liberty's limits | 24 slew and 2 capacitance pins over at slow (60 and 11 in signoff-4), 2 slew pins at typical | signoff-5 |
+| Clock pin slew | at most 150 ps at typical | 126 ps, no pin over (110 pins in signoff-4) | signoff-5 |
+| DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26). DRC finds no counted marker. The 1,283 markers of the kit's recommended pad exit-length rules (Pad.fR) lie inside the kit's pad cells, where a bond pad meets its IO cell, and sign-off does not count them | signoff-5 |
 
 ## Status
 
@@ -58,7 +56,7 @@ Closed:
 - RTL of every unit at full size, LANES = 2, and the top-level testbench
   with twelve runs; coverage (90% bar) and mutants (28 of 30, 20 of 20 in
   control logic) are in the landing checks; gate-level simulation passes
-  every run on the synthesized and the final netlist (signoff-4);
+  every run on the synthesized and the final netlist (signoff-5);
 - RTL freeze at commit 3278426, with the die (2,950 x 2,950 um) and the
   core (2,229.60 x 2,226.42 um at 360.00, 362.88) fixed (runs/freeze.rst);
 - the flow from synthesis to a routed, sealed and filled GDS, each stage
@@ -70,6 +68,10 @@ Closed:
   for the banks' own cells, with the bank data registers under their SRAM
   pins; a 50 um strip for the output registers level with their pads;
   global route without overflow;
+- the clock trees: the slot gates clocked from the macro tree net that
+  levels their registers with the rest, far register pins behind leaf
+  buffers, so that no clock pin reads over 150 ps at typical in signoff-5
+  (runs/tree-1.rst);
 - metal fill along each layer's routing direction, with bars of
   neighbouring pieces kept 0.6 um apart: the density deck finds no marker;
 - clock-domain crossings listed with their schemes (crossings 5 of 5);
@@ -78,47 +80,32 @@ Closed:
   slow, minimum RC at fast, as sign-off reads them): sizing for slew and
   setup, the reset trees held to the shift mode's bound, a buffer that
   takes the link tree's far roots off the capture branch, the scan chain
-  end, two delay cells before the out_clk register (the output link now
-  meets its window at every corner), hold repair with the scan inputs,
-  antenna rounds;
+  end, two delay cells before the out_clk register (the output link meets
+  its window at every corner), hold repair with the scan inputs, antenna
+  rounds;
 - the per-bank request and return slack table on the routed layout,
   positive for every bank with sign-off's slow-corner parasitics;
 - the project's own layout checks (scripts/check_layout.py) on the final
-  layout of eco-gates: utilization 59.58% (52.0% at placement), keep-out
-  clear, current density at 0.920 of the technology LEF's DC limit with
-  signoff-4's currents, TM2.bR clear. No SDC limits clock-path slew, so
+  layout of tree-eco: utilization 59.46% (52.0% at placement), keep-out
+  clear, current density at 0.892 of the technology LEF's DC limit with
+  signoff-5's currents, TM2.bR clear. No SDC limits clock-path slew, so
   that check does not apply.
 
 Open (signoff/pending holds each with its figure):
-- setup at slow, -0.854 ns over 113 endpoints. In eco-gates the ECO clocked
-  the 24 slot gates from higher up the macro tree, so the box registers'
-  median clock moved from 3.64 to 3.02 ns, level with the first test stage,
-  and TNS fell from -34.3 to -23.8 ns. But their short paths into the test
-  stage then missed hold at fast, and the hold repair put delay cells on
-  the shared start of those paths (2.3 ns on the worst one). The box select
-  registers into the test stage follow at about -0.65 ns;
-- the flow on main now makes the gate move at the tree step, where the
-  repair after the tree sees every wire, puts far register pins behind
-  leaf buffers and buffers long nets with margin (runs/tree-1.rst). Its
-  final layout (tree-eco), timed one corner per session as sign-off times
-  it, has no clock pin over 150 ps at typical (116 on eco-gates), 23 slew
-  and 2 capacitance misses at slow besides pads (58 and 10), hold and the
-  output link met, and setup -0.978 ns (TNS -40.8 ns). Every remaining
-  miss runs from the box and node select registers into the first test
-  stage: with the clocks balanced, the repair after the tree no longer
-  buffered a select gate (nand3_1) that drives a 500 um net, which
-  extracts at about twice its placement estimate. Next: a wire length
-  limit or global-route parasitics for that repair, and the select logic
-  placed with its test stage. tree-eco has not been through sign-off;
-- 60 slew and 11 capacitance misses at slow, on nets driven by cells that
-  have no larger size over long wires, and on SRAM inputs driven by hold
-  delay cells. The ECO can only size (a buffer added on the routed
-  database reads no wire until it is routed);
-- clock pin slew at 110 pins (378 ps typical against 150 ps) in signoff-4,
-  from registers hung on upper nets of the tree; none on tree-eco in a one-corner
-  count at typical on its extraction, not yet by sign-off;
+- setup at slow, -0.978 ns over 129 endpoints in signoff-5. Every miss
+  runs from the box and node select registers into the first test stage,
+  where gates with one size only (nand4_1, o21ai_1) drive 350 to 670 um of
+  wire. That wire extracts at up to 0.27 fF/um, and the repair after the
+  tree timed it at the platform's 0.173 fF/um. The flow on main now times
+  the slow corner's repair at 0.21 fF/um (runs/wire-1.rst);
+- 24 slew and 2 capacitance misses at slow in signoff-5, on the same kind
+  of nets in the packet decoder and lane 1's test stage, on the test_mode
+  pad's net (never repaired, since case analysis holds it) and on two bank
+  data registers; at typical two SRAM address pins of bank 0 behind a
+  buffer that the ECO did not resize. The ECO can only size (a buffer added
+  on the routed database reads no wire until it is routed);
 - the 66 signal ports stand on the bond pads' TopMetal2, which the locked
-  top routing layer (Metal5) counts;
+  top layer (Metal5) counts;
 - mutant survivors: dispatch rotation (lane 0 first) and the prefetch
   upgrade's timing. Both change only choices that the interface note leaves
   free (which lane takes a group, the order of contending requests), and
