@@ -48,6 +48,26 @@ estimate_parasitics -placement
 # TREE ADJUSTMENTS
 source $::env(TREE_TCL)
 
+# TEST MODE NET
+# The flow's constraints hold test_mode by case analysis, so repair_design leaves its net alone, and the pad's
+# core output drove about 2 mm of wire to the link clock mux and the reset bypass (1.41 ns of slew at the slow
+# corner against the pad's 1.2 ns). A buffer beside the pad takes the net.
+set test_mode_pin [get_pins u_pad_test_mode/p2c]
+set test_mode_net [get_nets -of_objects $test_mode_pin]
+set test_mode_loads [sta::net_load_pins $test_mode_net]
+lassign [[sta::sta_to_db_pin $test_mode_pin] getAvgXY] found pin_x pin_y
+set core_bottom [[[ord::get_db_block] getCoreArea] yMin]
+insert_buffer -buffer_cell $::env(TREE_TEST_MODE_BUFFER) -net $test_mode_net -load_pins $test_mode_loads -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns [expr {$core_bottom + 2000}]]] \
+  -buffer_name test_mode_buffer -net_name test_mode_buffered
+puts "Test mode net: [llength $test_mode_loads] loads behind one buffer"
+
+# WIRE MODEL AT THE SLOW CORNER
+# The platform's signal wire model reads 0.173 fF/um. This design's routed nets extract at about 0.20 fF/um at
+# maximum RC, and at up to 0.27 fF/um in the lanes' crowded Metal3, so paths with a weak driver on a long net
+# were judged up to 1 ns fast. The slow corner's repair takes a figure from the routed extraction instead.
+set_wire_rc -signal -corner slow -resistance $::env(TREE_WIRE_RESISTANCE) -capacitance $::env(TREE_WIRE_CAPACITANCE)
+estimate_parasitics -placement
+
 # ELECTRICAL
 # Sign-off reads the slow corner at maximum RC, about 12% over the nominal extraction, on routed wires that run
 # longer than the placement estimates. The repair on the routed database can only resize, so long nets are

@@ -21,6 +21,10 @@ export TREE_LEAF_BUFFER = sg13g2_buf_8
 # and their own leaf buffer, measured on the placed tree.
 export TREE_GATE_BUFFER = sg13g2_buf_16
 export TREE_GATE_BUFFER_DELAY = 0.35
+export TREE_TEST_MODE_BUFFER = sg13g2_buf_16
+# Signal wire resistance (kohm/um) and capacitance (pF/um) at the slow corner for the repair after the tree.
+export TREE_WIRE_RESISTANCE = 2.32e-3
+export TREE_WIRE_CAPACITANCE = 2.1e-4
 # Margins in percent for the electrical repair after the tree. Sign-off read up to 19% over the slew limit and
 # 14% over the capacitance limit on nets that the flow had judged within them.
 export TREE_SLEW_MARGIN = 25
