@@ -566,8 +566,9 @@ floorplan        pad ring, keep-out, scan replacement, macros, power grid,
 placement        fixed registers at pads and macros, scan stitching, regions,
                  region cells fixed after legalization
 clock tree       output link registers, capture branch, slot gate clocks,
-                 far sinks, electrical repair with margin, timing repair at
-                 the slow and fast corners
+                 far sinks, test_mode buffer, slow-corner wire model,
+                 electrical repair with margin, timing repair at the slow
+                 and fast corners
 routing          global routing capacity, antenna repair after detailed
                  routing
 ECO              extraction, out_clk clock delay, capture branch, scan chain
@@ -577,7 +578,21 @@ ECO              extraction, out_clk clock delay, capture branch, scan chain
 finish           extraction, GDS, then the seal ring and fill
 ================ ============================================================
 
-After the tree, long nets are buffered again with 25% margin on the slew
+After the tree, the slow corner is timed with a signal wire model taken
+from the routed extraction, 0.21 fF/um and 2.32 ohm/um, in place of the
+platform's 0.173 fF/um and 2.07 ohm/um. On an extracted layout of this
+design at maximum RC, two-pin nets longer than 100 um have a median of 0.20
+fF/um, and one in ten reads over 0.24 fF/um (0.27 fF/um on the worst path's
+Metal3 net among the lanes' dense wiring). Timed on placement estimates at
+0.205 fF/um, the same netlist reads close to its extracted slack (-0.83 ns
+against -0.98 ns), while the platform's model reads -0.01 ns. Gates with
+one size only (nand3_1, nand4_1, o21ai_1) driving 300 to 700 um set that
+difference, so the repair has to see their nets at their routed load. The
+fast corner keeps the platform's model, which leaves hold on the safe side.
+test_mode is held by case analysis in the flow, so the repair never sees
+its net, and the hook puts one buffer beside its pad.
+
+Long nets are then buffered again with 25% margin on the slew
 and capacitance limits, since sign-off reads the slow corner at maximum RC
 on routed wires, and the ECO on the routed database can only resize. Timing
 is then repaired at the slow and fast corners together, with a hold margin
