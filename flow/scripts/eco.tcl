@@ -297,8 +297,13 @@ proc eco_violating_drivers {} {
     if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
       continue
     }
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    # A macro's bus pin (A_ADDR[5]) is found by its name as reported, and a register's pin by the escaped form.
+    set pin [get_pins -quiet $name]
     if {$pin eq ""} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin eq ""} {
+      utl::warn FLW 81 "ECO: no pin found for the violator $name"
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
