@@ -35,7 +35,7 @@ tree-grt,global route (8 threads),-1.715,-246.657,-0.528,,,0,,not run,,,global r
 tree-route,detailed route (8 threads) and extraction,-2.227,,-0.110,,,0,,0 markers; 0 antenna nets after the antenna rounds,,,2 h 15 min; maximum RC at slow one corner per session; gated registers level with the test stages (box 2.96 node buffer 2.89 test stage 2.89 ns); worst path box_pick[45] into t1_shift[2] through a nand3_1 driving 0.216 pF over 500 um that the repair after the tree left unbuffered (route-main had a buf_4 there); ECO stage running at landing
 tree-eco,ECO on tree-route (8 threads) finish and extraction,-0.978,-40.784,0.045,,,0,,0 router markers; 0 antenna nets after 1 round,,,ECO of main's flow (no gate section) on tree-route; one corner per session at max and min RC; slow hold +0.121; out_data[27] +0.081; 23 slew and 2 capacitance misses at slow besides pads (58 and 10 on eco-gates by the same count); 0 clock pins over 150 ps at typical (116 on eco-gates); every miss from box_pick or node_pick into the first test stage; per-bank table positive; not signed off
 signoff-5,sign-off (full run; 7 jobs) on tree-eco,-0.978,-40.8,0.045,,,0,,LVS 26 of 26; DRC: no counted marker; all decks finished (6735 s); SIGNOFF FAIL,72661,1.393,first sign-off of the tree adjustments (commit f2e446f): clock pin slew passes (126 ps worst at typical; 0 of 10958 pins over) and its pending row removed; fails: setup (-0.978 ns 129 endpoints TNS -40.8; every miss from the select registers into the first test stage); electrical 24 slew 2 cap at slow and 2 slew at typical; top layer; own checks pass (scan shift 4 chains; utilization 59.46%; keep-out; current 0.892; TM2.bR; per-bank table positive)
-wire-cts,clock tree with repair (4 threads) on tree-eco's placement,-0.406,,0.046,,,,,not run,,,slow-corner wire model 0.21 fF/um and 2.32 ohm/um for the repair after the tree (commit 476e15d) and a buffer on the test_mode net; 575 electrical buffers (393 in tree-cts); 0.205 fF/um one-corner check -0.403 ns TNS -1.9 (tree-cts -0.890 and -199.9); worst at both corners is in_ready
+wire-cts,clock tree with repair (4 threads) on tree-eco's placement,-0.406,,0.046,,,,,not run,,,slow-corner wire model 0.21 fF/um and 2.32 ohm/um for the repair after the tree (commit 476e15d) and a buffer on the test_mode net; 575 electrical buffers (393 in tree-cts); 0.205 fF/um one-corner check -0.403 ns TNS -1.9 (tree-cts -0.890 and -199.9); the setup repair's worst endpoint is in_ready (-0.361)
 wire-grt,global route (4 threads),-0.540,-16.4,-0.598,,,0,,not run,,,core clock on global routing parasitics (tree-grt -1.176 and -223.1 in the same report); in_ready -0.611 with both corners loaded
 wire-route,detailed route (8 threads) and extraction,-0.932,-54.8,,,,0,,0 markers; 0 antenna nets after the antenna rounds,,,2 h 29 min; maximum RC at slow one corner per session (tree-route -2.227); worst path the decoder's status read through a nand3_1 on a net routed 854 um for 491 um between its ends
 wire-eco,ECO on wire-route (8 threads) finish and seal,-0.388,-8.98,0.039,,,0,,0 router markers; 0 antenna nets after 1 round,73021,1.397,ECO of commit cf0d5b6 (macro bus pins found for resizing); 16 drivers resized for slew; 176 for setup; 283 hold buffers; figures from signoff-6

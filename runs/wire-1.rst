@@ -21,8 +21,9 @@ most of the loss::
 
 The o21ai_1 drives 675 um of routed wire (540 um on Metal3), 0.183 pF at
 maximum RC, or 0.27 fF/um. The repair after the tree had judged it at
-0.119 pF with the platform's wire model (0.173 fF/um), and the extra load
-also raises the register's setup time by 0.4 ns through the slew.
+0.119 pF with the platform's wire model (0.173 fF/um), at 1.395 ns, and
+the slower edge also raises the register's setup time from 0.660 to
+0.755 ns.
 
 Timed on placement estimates, one slow-corner session on tree-eco's final
 netlist, the wire capacitance that reproduces the extraction is about
@@ -51,9 +52,10 @@ flow/scripts/cts_repair.tcl now sets the slow corner's signal wire model to
 before the electrical and timing repairs after the tree. The fast corner
 keeps the platform's model. A buffer (sg13g2_buf_16) beside the test_mode
 pad takes its net, which case analysis kept from every repair: signoff-5
-read 1.41 ns of slew at the pad's core output against 1.2 ns. A first run
-with 0.23 fF/um was stopped during its timing repair, since 0.21 fF/um
-already read tree-eco's paths pessimistically.
+read 1.41 ns of slew at the pad's core output against 1.2 ns. A run with
+0.23 fF/um was stopped during its timing repair to free its cores, since
+at 0.22 fF/um tree-eco's netlist already reads well below its extracted
+slack.
 
 The ECO's electrical repair looked up each violator's pin by its escaped
 name, which matches no macro bus pin, so the drivers of SRAM inputs were
@@ -79,14 +81,14 @@ setup TNS, slow at 0.205 fF/um  -199.9 ns     -1.9 ns
 hold WNS                        +0.046 ns     +0.046 ns
 =============================== ============= =============
 
-The worst path at both corners is in_ready, which the ECO and sign-off time
-one corner at a time. The remaining core clock misses at 0.205 fF/um run
+The setup repair ended with in_ready as its worst endpoint (-0.361 ns),
+which the ECO and sign-off time one corner at a time. The remaining core clock misses at 0.205 fF/um run
 from node_pick and box_pick into the first test stage, where the select
 registers are clocked about 0.3 ns after the test stage registers and the
 select fans out through sg13g2_buf_1 trees.
 
-Global routing (the flow's parasitics, make stage-report, same report for
-both runs):
+Global routing, on the router's parasitics, in one session with both
+corners and the same report script for both runs:
 
 =============================== ============= =============
 Global routing                  tree-grt      wire-grt
