@@ -338,6 +338,12 @@ proc eco_larger_master {master} {
   return $best
 }
 
+# The nets around every changed cell are routed again and can come back longer: in signoff-6 two drivers that
+# this stage had passed were 2% and 4% over their capacitance limit. Slew and capacitance are therefore judged
+# on the margin copy of the slow corner's parasitics (eco_extract.tcl). A driver that has no larger size is
+# kept for a buffer (DRIVER BUFFERS below).
+read_spef -corner slow $::env(RESULTS_DIR)/5_route_margin.spef
+set weak_drivers [dict create]
 for {set round 1} {$round <= 2} {incr round} {
   set resized 0
   foreach inst [eco_violating_drivers] {
@@ -351,8 +357,14 @@ for {set round 1} {$round <= 2} {incr round} {
         set clock_net 1
       }
     }
+    if {$clock_net} {
+      continue
+    }
     set larger [eco_larger_master $master]
-    if {$clock_net || $larger eq ""} {
+    if {$larger eq ""} {
+      if {![string match sg13g2_buf_* [$master getName]]} {
+        dict set weak_drivers [$inst getName] $inst
+      }
       continue
     }
     $inst swapMaster $larger
@@ -361,6 +373,8 @@ for {set round 1} {$round <= 2} {incr round} {
   puts "ECO: electrical round $round resized $resized drivers"
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $::env(REPORTS_DIR)/5_5_eco_electrical.rpt
+puts "ECO: [dict size $weak_drivers] electrical misses on drivers of one size"
+read_spef -corner slow $::env(RESULTS_DIR)/5_route_slow.spef
 
 # SETUP
 # With both corners in one session in_ready reads about 0.5 ns worse than at either corner alone, so its path
@@ -381,10 +395,96 @@ if {[llength $reset_registers] != 3} {
 }
 set_max_delay -ignore_clock_latency 7.3 -from $reset_registers
 
-# Only cell sizes and pin order change, so every net keeps its extracted parasitics.
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# Only cell sizes change, so every net keeps its extracted wires. Pin swapping stays off: it moves nets to other
+# input pins than the extracted networks name, and a trial of this stage with swapping, reading the parasitics
+# again, found over 1,000 pins off their nets (STA-1651). In wire-eco, with swapping, the session read 0.000 ns
+# after this repair and the extracted layout -0.388 ns. The parasitics are read again after each pass, and the
+# repair runs again while the total negative slack improves.
+
+# The timer's own commands give seconds.
+proc eco_slack_ns {command min_max} {
+  expr {[sta::$command $min_max] * 1e9}
 }
+set setup_tns [eco_slack_ns total_negative_slack_cmd max]
+set setup_pass 0
+while {$setup_tns < 0 && $setup_pass < $::env(ECO_SETUP_PASSES)} {
+  incr setup_pass
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -skip_pin_swap
+  read_spef -corner slow $::env(RESULTS_DIR)/5_route_slow.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/5_route_fast.spef
+  set tns [eco_slack_ns total_negative_slack_cmd max]
+  puts "ECO: setup pass $setup_pass read [format %.3f [eco_slack_ns worst_slack_cmd max]] ns, total\
+    [format %.3f $tns] ns, on the extracted parasitics"
+  if {$tns < $setup_tns + 0.01} {
+    break
+  }
+  set setup_tns $tns
+}
+
+# DRIVER BUFFERS
+# A gate that comes in one size only (nand3_1, o21ai_1, a21oi_1, the hold delay cells) cannot be sized up where
+# it drives a long net. In signoff-6 such gates made every slew miss at the slow corner, and the first stage of
+# every setup miss: the node select's last nand3_1 drove 174 fF in 1.92 ns, to a buffer that the repair after
+# the tree had put at the far end. Each such driver now gets a buffer beside it, which takes the whole net: where
+# it misses slew or capacitance (ELECTRICAL above), and where it drives more than ECO_DRIVER_BUFFER_LOAD on the
+# worst path to an endpoint with less setup slack than ECO_DRIVER_BUFFER_SLACK. The slack margin covers the
+# nets that this stage routes again.
+set slow_scene [sta::find_scene slow]
+if {$slow_scene eq "NULL" || $slow_scene eq ""} {
+  utl::error FLW 85 "No slow corner in the session."
+}
+set load_limit [expr {$::env(ECO_DRIVER_BUFFER_LOAD) * 1e-12}]
+set slack_limit $::env(ECO_DRIVER_BUFFER_SLACK)
+foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $slack_limit] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {![sta::Pin_is_driver $pin] || [sta::Pin_is_top_level_port $pin]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad] || [eco_larger_master $master] ne ""
+        || [regexp {^sg13g2_(buf_|inv_|s?df|dll|dlh|s?lgcp|sighold)} [$master getName]]} {
+      continue
+    }
+    if {[sta::Net_capacitance [sta::Pin_net $pin] $slow_scene max] > $load_limit} {
+      dict set weak_drivers [$inst getName] $inst
+    }
+  }
+}
+
+set buffer_master [$db findMaster $::env(ECO_DRIVER_BUFFER)]
+if {$buffer_master eq "NULL"} {
+  utl::error FLW 86 "No cell $::env(ECO_DRIVER_BUFFER)."
+}
+set buffered 0
+foreach inst [dict values $weak_drivers] {
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      set output $iterm
+    }
+  }
+  if {$output eq ""} {
+    continue
+  }
+  set net [$output getNet]
+  set name eco_drive_$buffered
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set gate_net [odb::dbNet_create $block ${name}_in]
+  $output disconnect
+  $output connect $gate_net
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm X] connect $net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+puts "ECO: $buffered drivers of one size buffered beside the gate"
 
 # SCAN INPUTS
 # In shift mode the tester holds scan_in for 1.0 ns after the clk edge (flow/sdc/shift.sdc), and the first flop
@@ -395,7 +495,7 @@ set_input_delay -clock clk_core -min 1.0 [get_ports {scan_in[*]}]
 
 # HOLD
 # Repaired only where the extracted parasitics at the fast corner leave a miss, with the flow's hold margin.
-if {[sta::worst_slack_cmd min] < $::env(HOLD_SLACK_MARGIN)} {
+if {[eco_slack_ns worst_slack_cmd min] < $::env(HOLD_SLACK_MARGIN)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 }
 puts "ECO: after repair, on the extracted parasitics, with none yet for the new nets"

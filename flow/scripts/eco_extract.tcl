@@ -31,3 +31,7 @@ proc write_corner_spef {source target scale} {
 }
 write_corner_spef $::env(RESULTS_DIR)/5_route.spef $::env(RESULTS_DIR)/5_route_slow.spef 1.12
 write_corner_spef $::env(RESULTS_DIR)/5_route.spef $::env(RESULTS_DIR)/5_route_fast.spef 0.88
+
+# The ECO judges slew and capacitance at the slow corner with 10% more wire capacitance, since the nets that it
+# routes again can come back longer.
+write_corner_spef $::env(RESULTS_DIR)/5_route.spef $::env(RESULTS_DIR)/5_route_margin.spef 1.232
