@@ -572,9 +572,10 @@ clock tree       output link registers, capture branch, slot gate clocks,
 routing          global routing capacity, antenna repair after detailed
                  routing
 ECO              extraction, out_clk clock delay, capture branch, scan chain
-                 end, sizing for slew, reset trees, setup and hold repair,
-                 overlaps, names, placement and routing of what changed,
-                 antennas, fill cells
+                 end, sizing for slew, reset trees, setup sizing in passes,
+                 buffers beside one-size gates, hold repair, overlaps,
+                 names, placement and routing of what changed, antennas,
+                 fill cells
 finish           extraction, GDS, then the seal ring and fill
 ================ ============================================================
 
@@ -594,7 +595,7 @@ its net, and the hook puts one buffer beside its pad.
 
 Long nets are then buffered again with 25% margin on the slew
 and capacitance limits, since sign-off reads the slow corner at maximum RC
-on routed wires, and the ECO on the routed database can only resize. Timing
+on routed wires, and the ECO on the routed database mostly resizes. Timing
 is then repaired at the slow and fast corners together, with a hold margin
 of 50 ps. Two groups of paths are left out of that
 repair, each with its reason in the hook. The output link's paths read
@@ -634,9 +635,9 @@ neighbour after their resizing at the tree, and renames the buffers beside
 the output registers, whose bracketed names a SPEF reader takes for bus
 indices.
 
-The ECO's setup and electrical repairs size cells and swap pins only, and
-only its hold repair adds buffers, each beside its load. The timer has
-extracted parasitics for the nets as routed, while a net that a repair
+The ECO's repairs size cells, and add buffers in two places only: beside a
+gate that has no larger size, and beside the load of a hold miss. The timer
+has extracted parasitics for the nets as routed, while a net that a repair
 creates has none until it is routed, so buffering looks free there. In the
 first run of the stage the resizer's electrical repair put 324 buffers on
 238 nets and the session read +0.004 ns after setup repair, while the
@@ -648,7 +649,25 @@ therefore repaired by giving each violating driver the largest cell of its
 function up to size 8, which keeps its net's parasitics valid. On the routed
 database of route-lanes that took the slew and capacitance misses from 734
 pins to 100, of which 78 are pads, whose board load sign-off exempts, with
-the worst setup slack unchanged.
+the worst setup slack unchanged. Slew and capacitance are judged there with
+10% more wire capacitance than the slow corner's, since the nets around a
+changed cell are routed again and can come back longer.
+
+Setup sizing runs in passes, with the parasitics read again after each, and
+without pin swaps. A swap moves nets to input pins that the extracted
+networks do not name, and the session then times them without their wire:
+in wire-eco it read 0.000 ns after the repair, against -0.388 ns extracted.
+
+A gate that comes in one size only (nand3_1, o21ai_1, a21oi_1, the hold
+delay cells) cannot be sized where it drives a long net, and such gates
+made every slew miss and the first stage of every setup miss in signoff-6
+(a nand3_1 of the node select drove 174 fF in 1.92 ns). Each gets a
+sg13g2_buf_4 beside it, which takes the gate's whole net, so that the gate
+drives only a short net to the buffer. This is done for the gates that miss
+slew or capacitance, and for those that drive more than 0.05 pF on the
+worst path to an endpoint with less than 0.3 ns of setup slack. The margin
+covers the rerouted nets, and the search runs again after each round, since
+the next worst path to the same endpoint then comes up.
 
 Setup is repaired there on the routed parasitics. in_ready is left out,
 since with both corners loaded it reads about 0.5 ns worse than at either

@@ -409,8 +409,8 @@ set setup_tns [eco_slack_ns total_negative_slack_cmd max]
 set setup_pass 0
 while {$setup_tns < 0 && $setup_pass < $::env(ECO_SETUP_PASSES)} {
   incr setup_pass
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-    -skip_pin_swap
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
   read_spef -corner slow $::env(RESULTS_DIR)/5_route_slow.spef
   read_spef -corner fast $::env(RESULTS_DIR)/5_route_fast.spef
   set tns [eco_slack_ns total_negative_slack_cmd max]
@@ -436,32 +436,35 @@ if {$slow_scene eq "NULL" || $slow_scene eq ""} {
 }
 set load_limit [expr {$::env(ECO_DRIVER_BUFFER_LOAD) * 1e-12}]
 set slack_limit $::env(ECO_DRIVER_BUFFER_SLACK)
-foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
-    -slack_max $slack_limit] {
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {![sta::Pin_is_driver $pin] || [sta::Pin_is_top_level_port $pin]} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isPad] || [eco_larger_master $master] ne ""
-        || [regexp {^sg13g2_(buf_|inv_|s?df|dll|dlh|s?lgcp|sighold)} [$master getName]]} {
-      continue
-    }
-    if {[sta::Net_capacitance [sta::Pin_net $pin] $slow_scene max] > $load_limit} {
-      dict set weak_drivers [$inst getName] $inst
+proc eco_weak_path_drivers {slack_limit load_limit scene} {
+  set drivers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max $slack_limit] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {![sta::Pin_is_driver $pin] || [sta::Pin_is_top_level_port $pin]} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isPad] || [eco_larger_master $master] ne ""
+          || [regexp {^sg13g2_(buf_|inv_|s?df|dll|dlh|s?lgcp|sighold)} [$master getName]]} {
+        continue
+      }
+      if {[sta::Net_capacitance [sta::Pin_net $pin] $scene max] > $load_limit} {
+        dict set drivers [$inst getName] $inst
+      }
     }
   }
+  return $drivers
 }
 
 set buffer_master [$db findMaster $::env(ECO_DRIVER_BUFFER)]
 if {$buffer_master eq "NULL"} {
   utl::error FLW 86 "No cell $::env(ECO_DRIVER_BUFFER)."
 }
-set buffered 0
-foreach inst [dict values $weak_drivers] {
+proc eco_buffer_driver {inst master name} {
+  set block [ord::get_db_block]
   set output ""
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
@@ -469,11 +472,10 @@ foreach inst [dict values $weak_drivers] {
     }
   }
   if {$output eq ""} {
-    continue
+    return 0
   }
   set net [$output getNet]
-  set name eco_drive_$buffered
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set buffer [odb::dbInst_create $block $master $name]
   set gate_net [odb::dbNet_create $block ${name}_in]
   $output disconnect
   $output connect $gate_net
@@ -482,7 +484,33 @@ foreach inst [dict values $weak_drivers] {
   lassign [$inst getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  incr buffered
+  return 1
+}
+
+# Once a path's weak stage is buffered, the next worst path to the same endpoint comes up (in signoff-8 the box
+# select's nand3_1 after the node select's had been buffered), so the search runs again until it finds no new
+# driver. A buffered gate drives only its buffer and is not found again.
+set buffered 0
+set buffered_gates [dict create]
+for {set round 1} {$round <= $::env(ECO_DRIVER_BUFFER_ROUNDS)} {incr round} {
+  if {$round > 1} {
+    set weak_drivers [eco_weak_path_drivers $slack_limit $load_limit $slow_scene]
+  } else {
+    set weak_drivers [dict merge $weak_drivers [eco_weak_path_drivers $slack_limit $load_limit $slow_scene]]
+  }
+  set new 0
+  foreach inst [dict values $weak_drivers] {
+    if {[dict exists $buffered_gates [$inst getName]]} {
+      continue
+    }
+    dict set buffered_gates [$inst getName] 1
+    incr new [eco_buffer_driver $inst $buffer_master eco_drive_$buffered]
+    set buffered [dict size $buffered_gates]
+  }
+  puts "ECO: driver buffer round $round buffered $new gates, [format %.3f [eco_slack_ns worst_slack_cmd max]] ns"
+  if {$new == 0} {
+    break
+  }
 }
 puts "ECO: $buffered drivers of one size buffered beside the gate"
 

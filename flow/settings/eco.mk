@@ -7,11 +7,15 @@
 export ECO_OUT_CLK_DELAY_CELLS = sg13g2_buf_1 sg13g2_buf_1
 # Rounds of diodes and rerouting after the ECO's detailed routing, as at the routing stage.
 export ECO_ANTENNA_ROUNDS = 5
-# Setup repair passes, each on parasitics read afresh (eco.tcl, SETUP).
+# Setup repair passes, each on parasitics read afresh (eco.tcl, SETUP), and the slack that they aim for. The
+# margin covers the nets that the stage routes again: in signoff-8 a list buffer input read -0.020 ns after
+# the stage.
 export ECO_SETUP_PASSES = 4
+export ECO_SETUP_MARGIN = 0.1
 # A gate of one size that drives more than this load (pF) on a path with less setup slack than this (ns) gets a
 # buffer beside it (eco.tcl, DRIVER BUFFERS). The select's last gate into the first test stage drove 0.07 to
 # 0.17 pF in signoff-6.
 export ECO_DRIVER_BUFFER = sg13g2_buf_4
 export ECO_DRIVER_BUFFER_LOAD = 0.05
 export ECO_DRIVER_BUFFER_SLACK = 0.3
+export ECO_DRIVER_BUFFER_ROUNDS = 4
