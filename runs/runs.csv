@@ -40,3 +40,6 @@ wire-grt,global route (4 threads),-0.540,-16.4,-0.598,,,0,,not run,,,core clock 
 wire-route,detailed route (8 threads) and extraction,-0.932,-54.8,,,,0,,0 markers; 0 antenna nets after the antenna rounds,,,2 h 29 min; maximum RC at slow one corner per session (tree-route -2.227); worst path the decoder's status read through a nand3_1 on a net routed 854 um for 491 um between its ends
 wire-eco,ECO on wire-route (8 threads) finish and seal,-0.388,-8.98,0.039,,,0,,0 router markers; 0 antenna nets after 1 round,73021,1.397,ECO of commit cf0d5b6 (macro bus pins found for resizing); 16 drivers resized for slew; 176 for setup; 283 hold buffers; figures from signoff-6
 signoff-6,sign-off (partial run; 14 jobs) on wire-eco,-0.388,-8.98,0.039,,,0,,DRC and LVS not run; routing opens shorts rules 0; SIGNOFF PARTIAL,73021,1.397,--only without drc lvs bench coverage mutants rtl; setup -0.388 ns 65 endpoints (signoff-5 -0.978 129); electrical 22 slew 2 cap at slow (24 and 2) and none at typical (2); clock pin slew 119 ps; hold +0.039 fast; IR 0.90% 0.70%; power 170.4 mW; own checks pass (scan shift; utilization 59.56%; keep-out; current 0.928; TM2.bR; per-bank table positive)
+signoff-7,sign-off (full run; 7 jobs) on wire-eco,-0.388,-8.98,0.039,,,0,,LVS 26 of 26; DRC: no counted marker; all decks finished (7249 s); SIGNOFF OPEN,73021,1.397,first full sign-off of main's flow (commit f804413): every miss on the pending list; timing and electrical as in signoff-6; lock N/A (checkout with no locked limits beside it; the lock check alone passes)
+drive-eco,ECO on wire-route (8 threads) finish and seal,-0.121,-0.486,0.029,,,0,,0 router markers; 0 antenna nets after 1 round,73126,1.399,ECO of commit 3371fc2: electrical judged at 10% more wire capacitance (35 resized; 15 one-size drivers kept); 2 setup passes without pin swaps on re-read parasitics (266 resized); 93 buffers beside one-size gates; 283 hold buffers; figures from signoff-8
+signoff-8,sign-off (full run; 14 jobs) on drive-eco,-0.121,-0.486,0.029,,,0,,LVS 26 of 26; DRC: no counted marker; all decks finished (7047 s); SIGNOFF FAIL,73126,1.399,electrical passes at every corner (22 slew and 2 cap in signoff-7) and fails only on its now empty pending row; setup -0.121 ns 7 endpoints TNS -0.486 (select registers into the first test stage through nand3_1 gates left unbuffered; one list buffer SRAM input -0.020); hold +0.029 fast; output setup +0.082 hold +0.112; clock pin slew 124 ps; IR 0.90%; power 170.5 mW; own checks pass (scan shift 4 chains; utilization 59.60%; keep-out; current 0.928; TM2.bR; per-bank table positive)

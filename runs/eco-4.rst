@@ -1,0 +1,119 @@
+ECO 4: setup passes on re-read parasitics, buffers beside one-size drivers
+==========================================================================
+
+Runs signoff-7, drive-eco and signoff-8 of the runs table. The ECO runs
+start from the routed database of wire-route (main's flow of commit
+f804413), as wire-eco did, and differ from it only in the ECO stage.
+
+Baseline
+--------
+
+signoff-7 is the first full sign-off of wire-eco, both modes, all checks,
+at 7 jobs (7,249 s). It ends SIGNOFF OPEN: every miss is on the pending
+list. DRC finds no counted marker and LVS passes 26 of 26, so the ECO's
+cells and reroutes of wire-eco are clean. Its timing and electrical figures
+equal those of signoff-6. It was started from a checkout with no locked
+limits beside it, so its lock check reads N/A; the lock check alone on the
+same commit passes (2 of 2).
+
+Cause
+-----
+
+The ECO session of wire-eco read 0.000 ns of setup slack after its sizing
+repair, while the extracted layout read -0.388 ns. On the worst path the
+session before the ECO and sign-off agree to the picosecond (-0.449 ns in a
+one-corner session on wire-route's own parasitics), so the extraction is
+not the cause. The repair had swapped input pins on 154 instances. Reading
+the parasitics again after such a repair gives over 1,000 warnings of the
+kind::
+
+   [WARNING STA-1651] 5_route_slow.spef line 999992,
+     u_core/g_lane\[0\].u_lane/u_test/_15701_ not connected to net ...
+
+so the swapped nets were timed without their wire. With swapping off, the
+session reads after each pass the same slack as the repair reports, and
+the repair no longer stops on a false zero.
+
+Sizing alone leaves the select paths into the first test stage, where a
+gate of one size drives a long net::
+
+     Fanout  Cap      Slew    Delay   Time
+     1       173.69   2.3418  1.9194  6.0028 v .../u_lane/_10077_/Y (sg13g2_nand3_1)
+     4        67.32   0.1370  0.6356  6.6385 v .../u_test/wire10737/X (sg13g2_buf_8)
+
+and the 22 slew misses of the decoder are on gates of the same kind
+(a21oi_1, o21ai_1, nand3_1) on nets up to 854 um long. Two capacitance
+misses (a hold delay cell at 311 fF, a buf_1 at 306 fF) were 2% and 4% over
+after the ECO's reroute, on nets that the session had passed.
+
+Fixes
+-----
+
+flow/scripts/eco.tcl and flow/settings/eco.mk:
+
+- ELECTRICAL is judged on a copy of the slow corner's parasitics with 10%
+  more wire capacitance (5_route_margin.spef, written by eco_extract.tcl).
+  A violating driver with no larger size is kept for a buffer.
+- SETUP sizing runs without pin swaps, in up to ECO_SETUP_PASSES passes,
+  with the parasitics read again after each pass, while the total negative
+  slack improves. The timer's commands return seconds, which the first
+  trial of the loop compared with nanoseconds.
+- DRIVER BUFFERS: every kept driver, and every gate of one size that
+  drives more than 0.05 pF on the worst path to an endpoint with less than
+  0.3 ns of setup slack, gets a sg13g2_buf_4 beside it, which takes the
+  whole net.
+- After signoff-8 (commit 8c35fda): the search runs again after each round
+  of buffers, up to four rounds, and the sizing aims at 0.1 ns of slack
+  (ECO_SETUP_MARGIN).
+
+Result
+------
+
+drive-eco is the ECO of commit 3371fc2 (one search for weak gates, sizing
+aimed at zero slack). In its session the sizing passes read::
+
+   ECO: setup pass 1 read -0.203 ns, total -1.389 ns, on the extracted parasitics
+   ECO: setup pass 2 read -0.203 ns, total -1.417 ns, on the extracted parasitics
+   ECO: 93 drivers of one size buffered beside the gate
+
+Sign-off on the sealed GDS, both modes, all checks (signoff-8 at 14 jobs,
+7,047 s, against signoff-7 on wire-eco):
+
+=============================== ==================== ====================
+Figure                          signoff-7 (wire-eco) signoff-8 (drive-eco)
+=============================== ==================== ====================
+setup WNS, slow                 -0.388 ns            -0.121 ns
+setup endpoints missing         65                   7
+setup TNS, slow                 -8.98 ns             -0.486 ns
+hold WNS, fast                  +0.039 ns            +0.029 ns
+output link setup / hold, slow  +0.084 / +0.110 ns   +0.082 / +0.112 ns
+slew misses, slow               22                   0
+capacitance misses, slow        2                    0
+clock pin slew, worst           119 ps               124 ps
+placed cells                    73,021               73,126
+cell area                       1.397 mm2            1.399 mm2
+power                           170.4 mW             170.5 mW
+IR drop, VDD                    0.90%                0.90%
+DRC, counted markers            0                    0
+LVS                             26 of 26             26 of 26
+verdict                         SIGNOFF OPEN         SIGNOFF FAIL
+=============================== ==================== ====================
+
+signoff-8 fails only on the pending row for electrical, under which
+nothing fails any more, so the row is removed. Of the seven setup misses
+left, the report lists five. Four are select paths into the first test
+stage whose one-size gate the single search did not reach, since the worst
+path to each endpoint ran through another select bit that it did buffer::
+
+     1   93.77  1.2779  1.1575  5.8665 v .../u_lane/_11377_/Y (sg13g2_nand3_1)
+     3   70.17  0.1080  0.4726  6.3391 v .../u_test/wire10730/X (sg13g2_buf_8)
+     ...
+                                -0.1208   slack (VIOLATED)
+
+and one list buffer SRAM input (A_DIN[24], -0.020 ns) behind a chain of
+buf_1 fanout buffers that the sizing, aimed at zero slack, had left alone.
+The own checks on drive-eco pass: scan shift through 4 chains of 2,739
+flops, utilization 59.60%, keep-out clear, current density 0.928 of the DC
+limit, TM2.bR clear, and every per-bank slack positive (request +0.370 to
++0.971 ns, return +3.335 to +4.163 ns, SRAM read +1.374 to +1.440 ns, with
+signoff-8's slow parasitics).
