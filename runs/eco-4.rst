@@ -1,7 +1,8 @@
 ECO 4: setup passes on re-read parasitics, buffers beside one-size drivers
 ==========================================================================
 
-Runs signoff-7, drive-eco and signoff-8 of the runs table. The ECO runs
+Runs signoff-7, drive-eco, signoff-8, drive-eco-2 and signoff-9 of the runs
+table. The ECO runs
 start from the routed database of wire-route (main's flow of commit
 f804413), as wire-eco did, and differ from it only in the ECO stage.
 
@@ -117,3 +118,52 @@ flops, utilization 59.60%, keep-out clear, current density 0.928 of the DC
 limit, TM2.bR clear, and every per-bank slack positive (request +0.370 to
 +0.971 ns, return +3.335 to +4.163 ns, SRAM read +1.374 to +1.440 ns, with
 signoff-8's slow parasitics).
+
+drive-eco-2 is the ECO of commit 8c35fda, main's flow at this record. Its
+session read::
+
+   ECO: setup pass 1 read -0.203 ns, total -1.483 ns, on the extracted parasitics
+   ECO: driver buffer round 1 buffered 89 gates, -0.093 ns
+   ECO: driver buffer round 2 buffered 19 gates, -0.044 ns
+   ECO: driver buffer round 3 buffered 14 gates, 0.002 ns
+   ECO: driver buffer round 4 buffered 8 gates, 0.009 ns
+
+signoff-9 is a partial sign-off on its sealed GDS: every check but drc,
+lvs, bench, coverage, mutants and rtl, at 14 jobs (910 s). DRC and LVS were
+not run on drive-eco-2. It differs from drive-eco, where both pass, only in
+the ECO's sizing and in 37 more buffers.
+
+=============================== ===================== =====================
+Figure                          signoff-8 (drive-eco) signoff-9 (drive-eco-2)
+=============================== ===================== =====================
+setup WNS, slow                 -0.121 ns             -0.007 ns
+setup endpoints missing         7                     1
+setup TNS, slow                 -0.486 ns             -0.007 ns
+hold WNS, fast                  +0.029 ns             +0.037 ns
+output link setup / hold, slow  +0.082 / +0.112 ns    +0.082 / +0.112 ns
+slew and capacitance misses     0                     0
+clock pin slew, worst           124 ps                124 ps
+placed cells                    73,126                73,162
+power                           170.5 mW              170.5 mW
+IR drop, VDD / VSS              0.90% / 0.70%         0.90% / 0.70%
+DRC, LVS                        clean                 not run
+verdict                         SIGNOFF FAIL          SIGNOFF PARTIAL
+=============================== ===================== =====================
+
+The one miss left is of the same kind::
+
+     1   85.70  1.1718  0.9855  5.5563 v .../g_lane[1].u_lane/_11370_/Y (sg13g2_nand3_1)
+     2   75.04  0.1075  0.4554  6.0118 v .../u_test/wire10683/X (sg13g2_buf_8)
+     ...
+                                -0.0067   slack (VIOLATED)
+
+The fourth round of the search still found eight new gates, so the search
+had not run to its end when its rounds ran out: the box and node selects
+have one such gate for every bit, and each round reaches only the worst
+path to each endpoint. The next run should let the rounds go on until none
+is found, or take several paths to each endpoint in one search. The own
+checks on drive-eco-2 pass: scan shift through 4 chains of 2,739 flops,
+utilization 59.61%, keep-out clear, current density 0.929 of the DC limit,
+TM2.bR clear, and every per-bank slack positive (request +0.358 to +0.991
+ns, return +3.334 to +4.146 ns, SRAM read +1.376 to +1.451 ns, with
+signoff-9's slow parasitics).

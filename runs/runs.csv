@@ -43,3 +43,5 @@ signoff-6,sign-off (partial run; 14 jobs) on wire-eco,-0.388,-8.98,0.039,,,0,,DR
 signoff-7,sign-off (full run; 7 jobs) on wire-eco,-0.388,-8.98,0.039,,,0,,LVS 26 of 26; DRC: no counted marker; all decks finished (7249 s); SIGNOFF OPEN,73021,1.397,first full sign-off of main's flow (commit f804413): every miss on the pending list; timing and electrical as in signoff-6; lock N/A (checkout with no locked limits beside it; the lock check alone passes)
 drive-eco,ECO on wire-route (8 threads) finish and seal,-0.121,-0.486,0.029,,,0,,0 router markers; 0 antenna nets after 1 round,73126,1.399,ECO of commit 3371fc2: electrical judged at 10% more wire capacitance (35 resized; 15 one-size drivers kept); 2 setup passes without pin swaps on re-read parasitics (266 resized); 93 buffers beside one-size gates; 283 hold buffers; figures from signoff-8
 signoff-8,sign-off (full run; 14 jobs) on drive-eco,-0.121,-0.486,0.029,,,0,,LVS 26 of 26; DRC: no counted marker; all decks finished (7047 s); SIGNOFF FAIL,73126,1.399,electrical passes at every corner (22 slew and 2 cap in signoff-7) and fails only on its now empty pending row; setup -0.121 ns 7 endpoints TNS -0.486 (select registers into the first test stage through nand3_1 gates left unbuffered; one list buffer SRAM input -0.020); hold +0.029 fast; output setup +0.082 hold +0.112; clock pin slew 124 ps; IR 0.90%; power 170.5 mW; own checks pass (scan shift 4 chains; utilization 59.60%; keep-out; current 0.928; TM2.bR; per-bank table positive)
+drive-eco-2,ECO on wire-route (4 threads) finish and seal,-0.007,-0.007,0.037,,,0,,0 router markers; 0 antenna nets after 2 rounds,73162,1.400,ECO of commit 8c35fda: as drive-eco with sizing aimed at 0.1 ns (330 resized) and four rounds of the search for one-size gates (89 19 14 8: 130 buffers; the fourth round still found gates); session +0.009 ns; figures from signoff-9
+signoff-9,sign-off (partial run; 14 jobs) on drive-eco-2,-0.007,-0.007,0.037,,,0,,DRC and LVS not run; routing opens shorts rules 0; SIGNOFF PARTIAL,73162,1.400,--only without drc lvs bench coverage mutants rtl; setup -0.007 ns on 1 endpoint (box_pick[41] into t1_shift_select[42] of lane 1 through a nand3_1 driving 86 fF that the four rounds did not reach); electrical met; hold +0.037 fast; output setup +0.082 hold +0.112; clock pin slew 124 ps; IR 0.90% 0.70%; power 170.5 mW; gatesim 24 of 24; own checks pass (scan shift; utilization 59.61%; keep-out; current 0.929; TM2.bR; per-bank table positive)
