@@ -655,7 +655,7 @@ changed cell are routed again and can come back longer.
 
 Setup sizing runs in passes, with the parasitics read again after each, and
 without pin swaps. A swap moves nets to input pins that the extracted
-networks do not name, and the session then times them without their wire:
+networks do not name, and the session then loses their extracted wires:
 in wire-eco it read 0.000 ns after the repair, against -0.388 ns extracted.
 
 A gate that comes in one size only (nand3_1, o21ai_1, a21oi_1, the hold

@@ -2,9 +2,9 @@ ECO 4: setup passes on re-read parasitics, buffers beside one-size drivers
 ==========================================================================
 
 Runs signoff-7, drive-eco, signoff-8, drive-eco-2 and signoff-9 of the runs
-table. The ECO runs
-start from the routed database of wire-route (main's flow of commit
-f804413), as wire-eco did, and differ from it only in the ECO stage.
+table. The ECO runs start from the routed database of wire-route (main's
+flow of commit f804413), as wire-eco did, and differ from it only in the
+ECO stage.
 
 Baseline
 --------
@@ -21,19 +21,21 @@ Cause
 -----
 
 The ECO session of wire-eco read 0.000 ns of setup slack after its sizing
-repair, while the extracted layout read -0.388 ns. On the worst path the
-session before the ECO and sign-off agree to the picosecond (-0.449 ns in a
-one-corner session on wire-route's own parasitics), so the extraction is
-not the cause. The repair had swapped input pins on 154 instances. Reading
-the parasitics again after such a repair gives over 1,000 warnings of the
-kind::
+repair, while the extracted layout read -0.388 ns. The flow's slow-corner
+extraction of wire-route and sign-off's of wire-eco agree net by net: over
+12,212 nets above 20 fF in both, the median ratio of their capacitance is
+1.00, and four in five lie within 1.5%. The extraction is not the cause. The worst path read -0.449 ns on
+wire-route's own parasitics and -0.388 ns after the ECO: the repair gained
+0.06 ns there, not 0.45 ns. It had swapped input pins on 154 instances. In
+a trial of the new stage with swapping still on, reading the parasitics
+again after the repair gave over 1,000 warnings of the kind::
 
    [WARNING STA-1651] 5_route_slow.spef line 999992,
      u_core/g_lane\[0\].u_lane/u_test/_15701_ not connected to net ...
 
-so the swapped nets were timed without their wire. With swapping off, the
-session reads after each pass the same slack as the repair reports, and
-the repair no longer stops on a false zero.
+so the session no longer held the extracted wires of the swapped nets.
+With swapping off, the session reads after each pass the same slack as the
+repair reports, and the repair no longer stops on a false zero.
 
 Sizing alone leaves the select paths into the first test stage, where a
 gate of one size drives a long net::
@@ -44,8 +46,9 @@ gate of one size drives a long net::
 
 and the 22 slew misses of the decoder are on gates of the same kind
 (a21oi_1, o21ai_1, nand3_1) on nets up to 854 um long. Two capacitance
-misses (a hold delay cell at 311 fF, a buf_1 at 306 fF) were 2% and 4% over
-after the ECO's reroute, on nets that the session had passed.
+misses (a hold delay cell at 311 fF, a buf_1 at 306 fF) were 4% and 2% over
+after the ECO's reroute; the session had not flagged the buf_1, which has
+larger sizes.
 
 Fixes
 -----
