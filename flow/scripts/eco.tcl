@@ -438,8 +438,8 @@ set load_limit [expr {$::env(ECO_DRIVER_BUFFER_LOAD) * 1e-12}]
 set slack_limit $::env(ECO_DRIVER_BUFFER_SLACK)
 proc eco_weak_path_drivers {slack_limit load_limit scene} {
   set drivers [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
-      -slack_max $slack_limit] {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 40000 \
+      -endpoint_path_count $::env(ECO_DRIVER_BUFFER_PATHS) -unique_paths_to_endpoint -slack_max $slack_limit] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {![sta::Pin_is_driver $pin] || [sta::Pin_is_top_level_port $pin]} {
@@ -489,7 +489,9 @@ proc eco_buffer_driver {inst master name} {
 
 # Once a path's weak stage is buffered, the next worst path to the same endpoint comes up (in signoff-8 the box
 # select's nand3_1 after the node select's had been buffered), so the search runs again until it finds no new
-# driver. A buffered gate drives only its buffer and is not found again.
+# driver. A buffered gate drives only its buffer and is not found again. In drive-eco-2 four rounds of one path
+# to each endpoint found 89, 19, 14 and 8 gates, and signoff-9 read -0.007 ns into the first test stage, so each
+# round now takes several paths to each endpoint, and the rounds go on until one finds no new gate.
 set buffered 0
 set buffered_gates [dict create]
 for {set round 1} {$round <= $::env(ECO_DRIVER_BUFFER_ROUNDS)} {incr round} {
