@@ -664,11 +664,12 @@ made every slew miss and the first stage of every setup miss in signoff-6
 (a nand3_1 of the node select drove 174 fF in 1.92 ns). Each gets a
 sg13g2_buf_4 beside it, which takes the gate's whole net, so that the gate
 drives only a short net to the buffer. This is done for the gates that miss
-slew or capacitance, and for those that drive more than 0.05 pF on one of
-the four worst paths to an endpoint with less than 0.3 ns of setup slack.
-The margin covers the rerouted nets. The search runs again after each
-round, since the next worst path to the same endpoint then comes up, until
-a round finds no new gate.
+slew or capacitance, and for those that drive more than 0.05 pF from an
+output with less than 0.3 ns of setup slack. The margin covers the
+rerouted nets. The slack is read at each gate's output rather than along
+the worst paths to each endpoint: a search of paths found the gates a few
+at a time, as each buffered path let the next one come up, and left one
+unbuffered gate on a path 7 ps short.
 
 Setup is repaired there on the routed parasitics. in_ready is left out,
 since with both corners loaded it reads about 0.5 ns worse than at either

@@ -427,33 +427,44 @@ while {$setup_tns < 0 && $setup_pass < $::env(ECO_SETUP_PASSES)} {
 # it drives a long net. In signoff-6 such gates made every slew miss at the slow corner, and the first stage of
 # every setup miss: the node select's last nand3_1 drove 174 fF in 1.92 ns, to a buffer that the repair after
 # the tree had put at the far end. Each such driver now gets a buffer beside it, which takes the whole net: where
-# it misses slew or capacitance (ELECTRICAL above), and where it drives more than ECO_DRIVER_BUFFER_LOAD on the
-# worst path to an endpoint with less setup slack than ECO_DRIVER_BUFFER_SLACK. The slack margin covers the
-# nets that this stage routes again.
+# it misses slew or capacitance (ELECTRICAL above), and where it drives more than ECO_DRIVER_BUFFER_LOAD and its
+# output has less setup slack than ECO_DRIVER_BUFFER_SLACK. The slack margin covers the nets that this stage
+# routes again.
 set slow_scene [sta::find_scene slow]
 if {$slow_scene eq "NULL" || $slow_scene eq ""} {
   utl::error FLW 85 "No slow corner in the session."
 }
 set load_limit [expr {$::env(ECO_DRIVER_BUFFER_LOAD) * 1e-12}]
 set slack_limit $::env(ECO_DRIVER_BUFFER_SLACK)
-proc eco_weak_path_drivers {slack_limit load_limit scene} {
+
+# The search reads the slack at each gate's output, not the worst paths to each endpoint. In drive-eco-2 the
+# path search found 130 gates in four rounds, and signoff-9 read -0.007 ns through a nand3_1 of 86 fF that it
+# had not reached, while the same gate's output read -0.413 ns on wire-route's parasitics. In drive-eco-4 the
+# output slack found 208 gates in one round, that one among them.
+proc eco_weak_drivers {slack_limit load_limit scene} {
   set drivers [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 40000 \
-      -endpoint_path_count $::env(ECO_DRIVER_BUFFER_PATHS) -unique_paths_to_endpoint -slack_max $slack_limit] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {![sta::Pin_is_driver $pin] || [sta::Pin_is_top_level_port $pin]} {
-        continue
-      }
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [$master isPad] || [eco_larger_master $master] ne ""
-          || [regexp {^sg13g2_(buf_|inv_|s?df|dll|dlh|s?lgcp|sighold)} [$master getName]]} {
-        continue
-      }
-      if {[sta::Net_capacitance [sta::Pin_net $pin] $scene max] > $load_limit} {
-        dict set drivers [$inst getName] $inst
-      }
+  set kinds [dict create]
+  foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![dict exists $kinds $name]} {
+      dict set kinds $name [expr {!([$master isBlock] || [$master isPad] || [eco_larger_master $master] ne ""
+        || [regexp {^sg13g2_(buf_|inv_|s?df|dll|dlh|s?lgcp|sighold|tie)} $name])}]
+    }
+    if {![dict get $kinds $name] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack >= $slack_limit} {
+      continue
+    }
+    if {[sta::Net_capacitance [sta::Pin_net $pin] $scene max] > $load_limit} {
+      dict set drivers [$inst getName] $inst
     }
   }
   return $drivers
@@ -487,18 +498,15 @@ proc eco_buffer_driver {inst master name} {
   return 1
 }
 
-# Once a path's weak stage is buffered, the next worst path to the same endpoint comes up (in signoff-8 the box
-# select's nand3_1 after the node select's had been buffered), so the search runs again until it finds no new
-# driver. A buffered gate drives only its buffer and is not found again. In drive-eco-2 four rounds of one path
-# to each endpoint found 89, 19, 14 and 8 gates, and signoff-9 read -0.007 ns into the first test stage, so each
-# round now takes several paths to each endpoint, and the rounds go on until one finds no new gate.
+# Each buffer changes the slack at the gates around it, so the search runs again until it finds no new gate. A
+# buffered gate drives only its buffer and is not found again.
 set buffered 0
 set buffered_gates [dict create]
 for {set round 1} {$round <= $::env(ECO_DRIVER_BUFFER_ROUNDS)} {incr round} {
   if {$round > 1} {
-    set weak_drivers [eco_weak_path_drivers $slack_limit $load_limit $slow_scene]
+    set weak_drivers [eco_weak_drivers $slack_limit $load_limit $slow_scene]
   } else {
-    set weak_drivers [dict merge $weak_drivers [eco_weak_path_drivers $slack_limit $load_limit $slow_scene]]
+    set weak_drivers [dict merge $weak_drivers [eco_weak_drivers $slack_limit $load_limit $slow_scene]]
   }
   set new 0
   foreach inst [dict values $weak_drivers] {

@@ -12,12 +12,10 @@ export ECO_ANTENNA_ROUNDS = 5
 # the stage.
 export ECO_SETUP_PASSES = 4
 export ECO_SETUP_MARGIN = 0.1
-# A gate of one size that drives more than this load (pF) on a path with less setup slack than this (ns) gets a
-# buffer beside it (eco.tcl, DRIVER BUFFERS). The select's last gate into the first test stage drove 0.07 to
-# 0.17 pF in signoff-6. Each round of the search reads this many distinct paths to each endpoint, and the
-# rounds stop when one finds no new gate.
+# A gate of one size that drives more than this load (pF) from an output with less setup slack than this (ns)
+# gets a buffer beside it (eco.tcl, DRIVER BUFFERS). The select's last gate into the first test stage drove
+# 0.07 to 0.17 pF in signoff-6. The rounds of search stop when one finds no new gate.
 export ECO_DRIVER_BUFFER = sg13g2_buf_4
 export ECO_DRIVER_BUFFER_LOAD = 0.05
 export ECO_DRIVER_BUFFER_SLACK = 0.3
-export ECO_DRIVER_BUFFER_PATHS = 4
 export ECO_DRIVER_BUFFER_ROUNDS = 12
