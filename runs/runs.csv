@@ -45,3 +45,9 @@ drive-eco,ECO on wire-route (8 threads) finish and seal,-0.121,-0.486,0.029,,,0,
 signoff-8,sign-off (full run; 14 jobs) on drive-eco,-0.121,-0.486,0.029,,,0,,LVS 26 of 26; DRC: no counted marker; all decks finished (7047 s); SIGNOFF FAIL,73126,1.399,electrical passes at every corner (22 slew and 2 cap in signoff-7) and fails only on its now empty pending row; setup -0.121 ns 7 endpoints TNS -0.486 (select registers into the first test stage through nand3_1 gates left unbuffered; one list buffer SRAM input -0.020); hold +0.029 fast; output setup +0.082 hold +0.112; clock pin slew 124 ps; IR 0.90%; power 170.5 mW; own checks pass (scan shift 4 chains; utilization 59.60%; keep-out; current 0.928; TM2.bR; per-bank table positive)
 drive-eco-2,ECO on wire-route (4 threads) finish and seal,-0.007,-0.007,0.037,,,0,,0 router markers; 0 antenna nets after 2 rounds,73162,1.400,ECO of commit 8c35fda: as drive-eco with sizing aimed at 0.1 ns (330 resized) and four rounds of the search for one-size gates (89 19 14 8: 130 buffers; the fourth round still found gates); session +0.009 ns; figures from signoff-9
 signoff-9,sign-off (partial run; 14 jobs) on drive-eco-2,-0.007,-0.007,0.037,,,0,,DRC and LVS not run; routing opens shorts rules 0; SIGNOFF PARTIAL,73162,1.400,--only without drc lvs bench coverage mutants rtl; setup -0.007 ns on 1 endpoint (box_pick[41] into t1_shift_select[42] of lane 1 through a nand3_1 driving 86 fF that the four rounds did not reach); electrical met; hold +0.037 fast; output setup +0.082 hold +0.112; clock pin slew 124 ps; IR 0.90% 0.70%; power 170.5 mW; gatesim 24 of 24; own checks pass (scan shift; utilization 59.61%; keep-out; current 0.929; TM2.bR; per-bank table positive)
+drive-eco-3,ECO on wire-route (8 threads) finish and seal,0.004,0,0.028,,,0,,0 router markers; 0 antenna nets after 2 rounds,73165,1.400,ECO of commit b085502: driver buffer search of four paths to each endpoint in rounds until none found (92 23 10 6 3 0: 134 buffers); the gate of signoff-9's miss still unbuffered; figures from signoff-10
+signoff-10,sign-off (partial run; 8 jobs) on drive-eco-3,0.004,0,0.028,,,0,,DRC and LVS not in this run; routing opens shorts rules 0; SIGNOFF FAIL,73165,1.400,--only without drc lvs bench coverage mutants rtl; every timing item met; fails only on the setup pending row under which nothing fails (row removed); electrical met; clock pin slew 124 ps; IR 0.90%; power 170.5 mW
+drive-eco-4,ECO on wire-route (7 threads) finish and seal,0.021,0,0.044,,,0,,0 router markers; 0 antenna nets after 1 round,73239,1.401,ECO of commit f9618ca: driver buffers chosen by the setup slack at each one-size gate's output (208 in one round; the second found none); 330 resized; 283 hold buffers; figures from signoff-11 and signoff-13
+signoff-11,sign-off (partial run; 7 jobs) on drive-eco-4,0.021,0,0.044,,,0,,DRC and LVS not in this run; routing opens shorts rules 0; SIGNOFF FAIL,73239,1.401,--only as signoff-10; every timing item met; fails only on the setup pending row; electrical met; clock pin slew 124 ps; IR 0.90%; power 170.6 mW; own checks pass (scan shift 4 chains; utilization 59.64%; keep-out; current 0.930; TM2.bR; per-bank table positive)
+signoff-12,sign-off (full run; 7 jobs) on drive-eco-3,0.004,0,0.028,,,0,,DRC and LVS still running when recorded,73165,1.400,full run of the path-search ECO beside signoff-13; every finished check as in signoff-13 with signoff-10's timing
+signoff-13,sign-off (full run; 7 jobs) on drive-eco-4,0.021,0,0.044,,,0,,LVS 26 of 26; DRC: no counted marker; all decks finished (6953 s); SIGNOFF OPEN,73239,1.401,first full run with every timing item met: setup +0.021 ns slow; hold +0.044 ns fast; output setup +0.082 hold +0.112; electrical met; clock pin slew 124 ps; IR 0.90% 0.70%; power 170.6 mW; bench 16 of 16; mutants 28 of 30; gatesim 24 of 24; only open item the locked top layer (signal ports on the bond pads' TopMetal2)

@@ -8,9 +8,9 @@ SRAM banks and return each group's interaction list over a 32-bit DDR output
 link. The chip is built in IHP SG13G2 with OpenROAD-flow-scripts as one flat
 level, twe_chip, with its pad ring for a 100-lead QFN, at 118 MHz.
 
-![Routed and filled layout](runs/drive-eco-2.png)
+![Routed and filled layout](runs/drive-eco-4.png)
 
-The full chip as built by the flow on main (run drive-eco-2, cells shown): 92
+The full chip as built by the flow on main (run drive-eco-4, cells shown): 92
 pads, the eight node-bank macros in four pairs in the south half with their
 register channels, the two list-buffer macros in the north, the two lanes
 side by side between them, the output register strip along the east and
@@ -18,42 +18,36 @@ north edges, and the 350 um keep-out in the north-east corner.
 
 ## Targets and results
 
-Bench figures are from `signoff run signoff/twe_chip.toml --only
-lock,design,bench` on commit a5a621b. Layout figures are from two sign-off
-runs on sealed and filled GDS built by `make` from the routed database of
-main's flow (commit f804413), which differ only in the ECO stage
-(runs/eco-4.rst):
+Bench and layout figures are from signoff-13, a full sign-off run (both
+modes, every check) on the sealed and filled GDS
+of drive-eco-4, built by `make` from the routed database of main's flow
+(commit f804413) with the ECO stage of commit f9618ca (runs/eco-5.rst).
+runs/signoff.csv holds its figures.
 
-- signoff-9, on drive-eco-2, the ECO of commit 8c35fda (main's flow):
-  `signoff run` with every check but drc, lvs, bench, coverage, mutants
-  and rtl;
-- signoff-8, a full run (both modes, every check) on drive-eco, the ECO of
-  commit 3371fc2 (figures in runs/signoff.csv). Its DRC and LVS are the
-  latest; neither has been run on drive-eco-2.
-
-The chip is not signed off: signoff-9 ends SIGNOFF PARTIAL with one setup
-miss of 7 ps at the slow corner, signoff-8 SIGNOFF FAIL, and every miss is
-listed in signoff/pending.
+The chip is not signed off: signoff-13 ends SIGNOFF OPEN. Every check of
+function, timing, electrical limits, power, IR drop, DRC and LVS passes,
+and the one open item is the locked top layer, which counts the 66 signal
+ports on the bond pads' TopMetal2 (signoff/pending).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | -0.007 ns on 1 of 22,785 endpoints, a box select register into the first test stage through a one-size nand3_1 (-0.121 ns, 7, TNS -0.486 ns in signoff-8; -0.388 ns, 65 in signoff-7) | signoff-9 |
-| in_ready, 4 ns board delay into 8 pF | met at the link clock | met | signoff-9 |
-| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | met at every corner: setup +0.082 ns and hold +0.112 ns at slow; port skew 0.23 ns at slow | signoff-9 |
-| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-9 |
-| Hold, every corner | >= 0 with 50 ps uncertainty | met in both modes (+0.037 ns at fast) | signoff-9 |
-| Scan shift at 20 MHz | met | recovery, scan-input hold and scan port skew met (0.15 ns against 1.5 ns); four chains of 2,739 flops shift through in simulation | signoff-9; make scan-shift on drive-eco-2 |
-| Bank request and return slack, each bank | positive at one latency, routed | request +0.358 to +0.991 ns, return +3.334 to +4.146 ns, SRAM read +1.376 to +1.451 ns; every column positive | make bank-slack on drive-eco-2 with signoff-9's slow parasitics (runs/bank-slack.rst) |
-| Bank read latency | at most 4 cycles, same for every bank | 4 in every bank | bench test=workload |
-| Skip loop | at most 7 cycles | 7 | bench test=workload |
-| Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | bench test=workload |
-| Core utilization | 52% at the outline | 52.0% at placement, 59.61% in the final layout (cells and macros over the core less the keep-out) | scripts/check_layout.py on drive-eco-2 |
-| Cells | about 30,000 | 35,380 flat count with two lanes; 73,162 placed cells in the final layout with scan, the clock trees, repair and hold buffers (1.400 mm2 of cell area, as sign-off counts them) | synthesis-lanes-3, signoff-9 |
-| Routing | no overflow, no marker | 0 overflowed gcells at global route; 0 router markers; 0 antenna nets after the ECO's antenna rounds; no open, short or rule violation | wire-grt, wire-route, drive-eco-2, signoff-9 |
-| Static IR drop | at most 3% per rail | VDD 0.90%, VSS 0.70%, fed at the six supply pad pairs; power 170.5 mW | signoff-9 |
-| Electrical | within Liberty's limits | met at every corner (22 slew and 2 capacitance pins over at slow in signoff-7) | signoff-9, signoff-8 |
-| Clock pin slew | at most 150 ps at typical | 124 ps, no pin over | signoff-9 |
-| DRC, LVS, sealed and filled GDS | clean | on drive-eco: LVS passes (26 of 26), DRC finds no counted marker. The 1,283 markers of the kit's recommended pad exit-length rules (Pad.fR) lie inside the kit's pad cells, where a bond pad meets its IO cell, and sign-off does not count them. Not run on drive-eco-2 | signoff-8 |
+| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | met, +0.021 ns (-0.007 ns in signoff-9, -0.121 ns in signoff-8, -0.388 ns in signoff-7) | signoff-13 |
+| in_ready, 4 ns board delay into 8 pF | met at the link clock | met | signoff-13 |
+| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | met at every corner: setup +0.082 ns and hold +0.112 ns at slow; port skew 0.23 ns at slow | signoff-13 |
+| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-13 |
+| Hold, every corner | >= 0 with 50 ps uncertainty | met in both modes (+0.044 ns at fast) | signoff-13 |
+| Scan shift at 20 MHz | met | recovery, scan-input hold and scan port skew met (0.15 ns against 1.5 ns); four chains of 2,739 flops shift through in simulation | signoff-13; make scan-shift on drive-eco-4 |
+| Bank request and return slack, each bank | positive at one latency, routed | request +0.286 to +0.960 ns, return +3.507 to +4.150 ns, SRAM read +1.365 to +1.439 ns; every column positive | make bank-slack on drive-eco-4 with signoff-11's slow parasitics (runs/bank-slack.rst) |
+| Bank read latency | at most 4 cycles, same for every bank | 4 in every bank | signoff-13, bench test=workload |
+| Skip loop | at most 7 cycles | 7 | signoff-13, bench test=workload |
+| Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | signoff-13, bench test=workload |
+| Core utilization | 52% at the outline | 52.0% at placement, 59.64% in the final layout (cells and macros over the core less the keep-out) | scripts/check_layout.py on drive-eco-4 |
+| Cells | about 30,000 | 35,380 flat count with two lanes; 73,239 placed cells in the final layout with scan, the clock trees, repair and hold buffers (1.401 mm2 of cell area, as sign-off counts them) | synthesis-lanes-3, signoff-13 |
+| Routing | no overflow, no marker | 0 overflowed gcells at global route; 0 router markers; 0 antenna nets after the ECO's antenna round; no open, short or rule violation | wire-grt, wire-route, drive-eco-4, signoff-13 |
+| Static IR drop | at most 3% per rail | VDD 0.90%, VSS 0.70%, fed at the six supply pad pairs; power 170.6 mW | signoff-13 |
+| Electrical | within Liberty's limits | met at every corner | signoff-13 |
+| Clock pin slew | at most 150 ps at typical | 124 ps, no pin over | signoff-13 |
+| DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26), DRC finds no counted marker. The 1,283 markers of the kit's recommended pad exit-length rules (Pad.fR) lie inside the kit's pad cells, where a bond pad meets its IO cell, and sign-off does not count them | signoff-13 |
 
 ## Status
 
@@ -65,8 +59,8 @@ Closed:
 - RTL of every unit at full size, LANES = 2, and the top-level testbench
   with twelve runs; coverage (90% bar) and mutants (28 of 30, 20 of 20 in
   control logic) are in the landing checks; gate-level simulation passes
-  every run on the synthesized and the final netlist (signoff-8 on
-  drive-eco, signoff-9 on drive-eco-2);
+  every run on the synthesized and the final netlist (signoff-13 on
+  drive-eco-4);
 - RTL freeze at commit 3278426, with the die (2,950 x 2,950 um) and the
   core (2,229.60 x 2,226.42 um at 360.00, 362.88) fixed (runs/freeze.rst);
 - the flow from synthesis to a routed, sealed and filled GDS, each stage
@@ -81,39 +75,39 @@ Closed:
 - the clock trees: the slot gates clocked from the macro tree net that
   levels their registers with the rest, far register pins behind leaf
   buffers, so that no clock pin reads over 150 ps at typical (124 ps in
-  signoff-8 and signoff-9, runs/tree-1.rst);
+  signoff-13, runs/tree-1.rst);
 - metal fill along each layer's routing direction, with bars of
   neighbouring pieces kept 0.6 um apart: the density deck finds no marker;
 - clock-domain crossings listed with their schemes (crossings 5 of 5);
-- the ECO stage on the routed database (runs/eco-1.rst to eco-4.rst),
+- the ECO stage on the routed database (runs/eco-1.rst to eco-5.rst),
   which repairs on the extracted parasitics of each corner (maximum RC at
   slow, minimum RC at fast, as sign-off reads them): sizing for slew and
   capacitance with 10% wire margin, setup sizing in passes on parasitics
   read again after each, a buffer beside each one-size gate that misses
-  slew or drives a long net on a near-critical path, the reset trees held
+  slew or drives a long net from a near-critical output, the reset trees held
   to the shift mode's bound, a buffer that takes the link tree's far roots
   off the capture branch, the scan chain end, two delay cells before the
   out_clk register (the output link meets its window at every corner),
-  hold repair with the scan inputs, antenna rounds. Slew and capacitance
-  are met at every corner in signoff-8 and signoff-9;
+  hold repair with the scan inputs, antenna rounds. Setup, hold, slew and
+  capacitance are met at every corner in signoff-13;
 - the per-bank request and return slack table on the routed layout,
   positive for every bank with sign-off's slow-corner parasitics;
 - the project's own layout checks (scripts/check_layout.py) on the final
-  layout of drive-eco-2: utilization 59.61% (52.0% at placement), keep-out
-  clear, current density at 0.929 of the technology LEF's DC limit with
-  signoff-9's currents, TM2.bR clear. No SDC limits clock-path slew, so
+  layout of drive-eco-4: utilization 59.64% (52.0% at placement), keep-out
+  clear, current density at 0.930 of the technology LEF's DC limit with
+  signoff-11's currents, TM2.bR clear. No SDC limits clock-path slew, so
   that check does not apply;
 - DRC (no counted marker) and LVS (26 of 26) on the sealed and filled GDS
-  of drive-eco (signoff-8); not run on drive-eco-2.
+  of drive-eco-4 (signoff-13).
 
 Open (signoff/pending holds each with its figure):
-- setup at slow, -0.007 ns on one endpoint in signoff-9 (-0.121 ns over
-  7 in signoff-8, -0.388 ns over 65 in signoff-7): a box select register
-  of lane 1 into the first test stage through a one-size nand3_1 that
-  drives 86 fF. The ECO buffers such gates beside them, but its four rounds
-  of search ended while each round still found new ones (runs/eco-4.rst);
-- DRC and LVS have not been run on drive-eco-2 (signoff-8 ran them on
-  drive-eco, which differs only in the ECO's sizing and 37 buffers);
+- `make signoff` has not been run in one piece from a clean checkout. The
+  signed-off layout was built stage by stage, each stage rerun when its
+  inputs changed: the routed database of wire-route (commit f804413),
+  then the ECO stage of commit f9618ca;
+- setup margin at slow is thin (+0.021 ns): a box select register into
+  the first test stage through a nand3_1 that drives 47.7 fF, just under
+  the ECO's 0.05 pF bound for a buffer beside it;
 - the bank access registers of banks 0 and 2 stand about 520 um from
   their SRAM pins, since only the bank data registers are fixed there;
 - the 66 signal ports stand on the bond pads' TopMetal2, which the locked
