@@ -100,11 +100,12 @@ Closed:
 - DRC (no counted marker) and LVS (26 of 26) on the sealed and filled GDS
   of drive-eco-4 (signoff-13).
 
-Open (signoff/pending holds each with its figure):
+Open (signoff/pending holds the sign-off item, the top layer):
 - `make signoff` has not been run in one piece from a clean checkout. The
-  signed-off layout was built stage by stage, each stage rerun when its
+  layout of signoff-13 was built stage by stage, each stage rerun when its
   inputs changed: the routed database of wire-route (commit f804413),
-  then the ECO stage of commit f9618ca;
+  then the ECO stage of commit f9618ca (run from a script that differed
+  only in a comment);
 - setup margin at slow is thin (+0.021 ns): a box select register into
   the first test stage through a nand3_1 that drives 47.7 fF, just under
   the ECO's 0.05 pF bound for a buffer beside it;
