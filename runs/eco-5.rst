@@ -110,7 +110,15 @@ marker. The only open item is the locked top layer, which counts the
 signal ports on the bond pads' TopMetal2 (signoff/pending).
 runs/signoff.csv holds its figures.
 
-signoff-12, a full run on drive-eco-3 at 7 jobs, ran beside it. When this
-record was written, every check but drc and lvs had finished there, with
-the verdicts of signoff-13 and the timing of signoff-10. drive-eco-3 is
-kept as a record only: main's flow builds drive-eco-4.
+signoff-12, a full run on drive-eco-3 at 7 jobs, ran beside it and did not
+finish. Every check but drc and lvs had passed there (routing open on the
+top layer, as in signoff-13), with the timing of signoff-10, when the
+kernel's out-of-memory killer stopped its main process about 45 minutes
+in, while both runs' DRC and LVS decks held KLayout sessions of 8 to 10 GB
+each::
+
+   Out of memory: Killed process 29025 (python3) total-vm:13828236kB, anon-rss:9411060kB
+
+It was not run again: drive-eco-3 is kept as a record only, since main's
+flow builds drive-eco-4. Two full runs do not fit side by side in this
+machine's 47 GB.

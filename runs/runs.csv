@@ -49,5 +49,5 @@ drive-eco-3,ECO on wire-route (8 threads) finish and seal,0.004,0,0.028,,,0,,0 r
 signoff-10,sign-off (partial run; 8 jobs) on drive-eco-3,0.004,0,0.028,,,0,,DRC and LVS not in this run; routing opens shorts rules 0; SIGNOFF FAIL,73165,1.400,--only without drc lvs bench coverage mutants rtl; every timing item met; fails only on the setup pending row under which nothing fails (row removed); electrical met; clock pin slew 124 ps; IR 0.90%; power 170.5 mW
 drive-eco-4,ECO on wire-route (7 threads) finish and seal,0.021,0,0.044,,,0,,0 router markers; 0 antenna nets after 1 round,73239,1.401,ECO of commit f9618ca: driver buffers chosen by the setup slack at each one-size gate's output (208 in one round; the second found none); 330 resized; 283 hold buffers; figures from signoff-11 and signoff-13
 signoff-11,sign-off (partial run; 7 jobs) on drive-eco-4,0.021,0,0.044,,,0,,DRC and LVS not in this run; routing opens shorts rules 0; SIGNOFF FAIL,73239,1.401,--only as signoff-10; every timing item met; fails only on the setup pending row; electrical met; clock pin slew 124 ps; IR 0.90%; power 170.6 mW; own checks pass (scan shift 4 chains; utilization 59.64%; keep-out; current 0.930; TM2.bR; per-bank table positive)
-signoff-12,sign-off (full run; 7 jobs) on drive-eco-3,0.004,0,0.028,,,0,,DRC and LVS still running when recorded,73165,1.400,full run of the path-search ECO beside signoff-13; every finished check as in signoff-13 with signoff-10's timing
+signoff-12,sign-off (full run; 7 jobs; stopped) on drive-eco-3,0.004,0,0.028,,,0,,not finished: killed by the out-of-memory killer during DRC and LVS beside signoff-13,73165,1.400,every check that finished as in signoff-13 with signoff-10's timing; not rerun since main builds drive-eco-4
 signoff-13,sign-off (full run; 7 jobs) on drive-eco-4,0.021,0,0.044,,,0,,LVS 26 of 26; DRC: no counted marker; all decks finished (6953 s); SIGNOFF OPEN,73239,1.401,first full run with every timing item met: setup +0.021 ns slow; hold +0.044 ns fast; output setup +0.082 hold +0.112; electrical met; clock pin slew 124 ps; IR 0.90% 0.70%; power 170.6 mW; bench 16 of 16; mutants 28 of 30; gatesim 24 of 24; only open item the locked top layer (signal ports on the bond pads' TopMetal2)
