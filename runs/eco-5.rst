@@ -114,8 +114,8 @@ signoff-12, a full run on drive-eco-3 at 7 jobs, ran beside it and did not
 finish. Every check but drc and lvs had passed there (routing open on the
 top layer, as in signoff-13), with the timing of signoff-10, when the
 kernel's out-of-memory killer stopped its main process about 45 minutes
-in, while both runs' DRC and LVS decks held KLayout sessions of 8 to 10 GB
-each::
+in, while the two runs' own processes held about 9 GB each and the ten
+KLayout sessions of their DRC and LVS decks 1 to 5 GB each::
 
    Out of memory: Killed process 29025 (python3) total-vm:13828236kB, anon-rss:9411060kB
 
