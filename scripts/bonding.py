@@ -540,7 +540,9 @@ def write_png(svg, png, ordered, die, keep_out):
             source = os.path.join(folder, "bonding.svg")
             with open(source, "w") as file:
                 file.write(drawing(ordered, die, keep_out, turn=1))
-            command = [magick, source, "+dither", "-colors", "32", "PNG8:" + png]
+            # The time chunk is left out, so that a rebuild from unchanged inputs leaves the committed file as it is.
+            command = [magick, source, "+dither", "-colors", "32", "-define", "png:exclude-chunks=date,time",
+                       "PNG8:" + png]
         elif shutil.which("rsvg-convert"):
             command = ["rsvg-convert", "-o", png, svg]
         else:
