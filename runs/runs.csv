@@ -51,3 +51,5 @@ drive-eco-4,ECO on wire-route (7 threads) finish and seal,0.021,0,0.044,,,0,,0 r
 signoff-11,sign-off (partial run; 7 jobs) on drive-eco-4,0.021,0,0.044,,,0,,DRC and LVS not in this run; routing opens shorts rules 0; SIGNOFF FAIL,73239,1.401,--only as signoff-10; every timing item met; fails only on the setup pending row; electrical met; clock pin slew 124 ps; IR 0.90%; power 170.6 mW; own checks pass (scan shift 4 chains; utilization 59.64%; keep-out; current 0.930; TM2.bR; per-bank table positive)
 signoff-12,sign-off (full run; 7 jobs; stopped) on drive-eco-3,0.004,0,0.028,,,0,,not finished: killed by the out-of-memory killer during DRC and LVS beside signoff-13,73165,1.400,every check that finished as in signoff-13 with signoff-10's timing; not rerun since main builds drive-eco-4
 signoff-13,sign-off (full run; 7 jobs) on drive-eco-4,0.021,0,0.044,,,0,,LVS 26 of 26; DRC: no counted marker; all decks finished (6953 s); SIGNOFF OPEN,73239,1.401,first full run with every timing item met: setup +0.021 ns slow; hold +0.044 ns fast; output setup +0.082 hold +0.112; electrical met; clock pin slew 124 ps; IR 0.90% 0.70%; power 170.6 mW; bench 16 of 16; mutants 28 of 30; gatesim 24 of 24; only open item the locked top layer (signal ports on the bond pads' TopMetal2)
+make-signoff-1,make signoff from a fresh checkout (14 threads): flow to the sealed GDS,0.021,0,0.044,,,0,,0 router markers; 0 antenna nets after 1 round,73239,1.401,first run of make signoff in one piece (commit c4ffcf8; empty build folder): 9848 s to the sealed GDS; every database from placement to the routed one identical to wire-route's and from the ECO on to drive-eco-4's (detailed route 1 h 31 min at 14 threads against 2 h 29 min at 8); the sealed GDS equal to drive-eco-4's by strmcmp; own checks pass; 4 h 45 min in all (runs/clean-1.rst)
+signoff-14,sign-off (full run; 14 jobs) within make-signoff-1,0.021,0,0.044,,,0,,LVS 26 of 26; DRC: no counted marker; all decks finished (6869 s); SIGNOFF OPEN,73239,1.401,the command step of make signoff: 29 passed; only open item the locked top layer; record check 21 of 21 figures equal to signoff-13's

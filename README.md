@@ -10,44 +10,47 @@ level, twe_chip, with its pad ring for a 100-lead QFN, at 118 MHz.
 
 ![Routed and filled layout](runs/drive-eco-4.png)
 
-The full chip as built by the flow on main (run drive-eco-4, cells shown): 92
-pads, the eight node-bank macros in four pairs in the south half with their
-register channels, the two list-buffer macros in the north, the two lanes
-side by side between them, the output register strip along the east and
-north edges, and the 350 um keep-out in the north-east corner.
+The full chip as built by the flow on main (run drive-eco-4, whose layout
+make-signoff-1 rebuilt unchanged; cells shown): 92 pads, the eight node-bank
+macros in four pairs in the south half with their register channels, the two
+list-buffer macros in the north, the two lanes side by side between them,
+the output register strip along the east and north edges, and the 350 um
+keep-out in the north-east corner.
 
 ## Targets and results
 
-Bench and layout figures are from signoff-13, a full sign-off run (both
-modes, every check) on the sealed and filled GDS
-of drive-eco-4, built by `make` from the routed database of main's flow
-(commit f804413) with the ECO stage of commit f9618ca (runs/eco-5.rst).
-runs/signoff.csv holds its figures.
+`make signoff` has run in one piece from a fresh checkout of commit
+c4ffcf8 with an empty build folder (run make-signoff-1, runs/clean-1.rst):
+the flow to the sealed and filled GDS in 2 h 44 min, the full sign-off
+(signoff-14, both modes, every check) and the project's own checks, 4 h
+45 min in all, 7 steps passed. Its layout is identical to that of
+drive-eco-4, and signoff-14 gave every figure that signoff-13 gave on it
+(runs/signoff.csv). The figures below are from those runs.
 
-The chip is not signed off: signoff-13 ends SIGNOFF OPEN. Every check of
+The chip is not signed off: signoff-14 ends SIGNOFF OPEN. Every check of
 function, timing, electrical limits, power, IR drop, DRC and LVS passes,
 and the one open item is the locked top layer, which counts the 66 signal
 ports on the bond pads' TopMetal2 (signoff/pending).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | met, +0.021 ns (-0.007 ns in signoff-9, -0.121 ns in signoff-8, -0.388 ns in signoff-7) | signoff-13 |
-| in_ready, 4 ns board delay into 8 pF | met at the link clock | met | signoff-13 |
-| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | met at every corner: setup +0.082 ns and hold +0.112 ns at slow; port skew 0.23 ns at slow | signoff-13 |
-| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-13 |
-| Hold, every corner | >= 0 with 50 ps uncertainty | met in both modes (+0.044 ns at fast) | signoff-13 |
-| Scan shift at 20 MHz | met | recovery, scan-input hold and scan port skew met (0.15 ns against 1.5 ns); four chains of 2,739 flops shift through in simulation | signoff-13; make scan-shift on drive-eco-4 |
-| Bank request and return slack, each bank | positive at one latency, routed | request +0.286 to +0.960 ns, return +3.507 to +4.150 ns, SRAM read +1.365 to +1.439 ns; every column positive | make bank-slack on drive-eco-4 with signoff-11's slow parasitics (runs/bank-slack.rst) |
-| Bank read latency | at most 4 cycles, same for every bank | 4 in every bank | signoff-13, bench test=workload |
-| Skip loop | at most 7 cycles | 7 | signoff-13, bench test=workload |
-| Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | signoff-13, bench test=workload |
-| Core utilization | 52% at the outline | 52.0% at placement, 59.64% in the final layout (cells and macros over the core less the keep-out) | scripts/check_layout.py on drive-eco-4 |
-| Cells | about 30,000 | 35,380 flat count with two lanes; 73,239 placed cells in the final layout with scan, the clock trees, repair and hold buffers (1.401 mm2 of cell area, as sign-off counts them) | synthesis-lanes-3, signoff-13 |
-| Routing | no overflow, no marker | 0 overflowed gcells at global route; 0 router markers; 0 antenna nets after the ECO's antenna round; no open, short or rule violation | wire-grt, wire-route, drive-eco-4, signoff-13 |
-| Static IR drop | at most 3% per rail | VDD 0.90%, VSS 0.70%, fed at the six supply pad pairs; power 170.6 mW | signoff-13 |
-| Electrical | within Liberty's limits | met at every corner | signoff-13 |
-| Clock pin slew | at most 150 ps at typical | 124 ps, no pin over | signoff-13 |
-| DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26), DRC finds no counted marker. The 1,283 markers of the kit's recommended pad exit-length rules (Pad.fR) lie inside the kit's pad cells, where a bond pad meets its IO cell, and sign-off does not count them | signoff-13 |
+| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | met, +0.021 ns (-0.007 ns in signoff-9, -0.121 ns in signoff-8, -0.388 ns in signoff-7) | signoff-14 |
+| in_ready, 4 ns board delay into 8 pF | met at the link clock | met | signoff-14 |
+| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | met at every corner: setup +0.082 ns and hold +0.112 ns at slow; port skew 0.23 ns at slow | signoff-14 |
+| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-14 |
+| Hold, every corner | >= 0 with 50 ps uncertainty | met in both modes (+0.044 ns at fast) | signoff-14 |
+| Scan shift at 20 MHz | met | recovery, scan-input hold and scan port skew met (0.15 ns against 1.5 ns); four chains of 2,739 flops shift through in simulation | signoff-14; scan shift step of make-signoff-1 |
+| Bank request and return slack, each bank | positive at one latency, routed | request +0.286 to +0.960 ns, return +3.507 to +4.150 ns, SRAM read +1.365 to +1.439 ns; every column positive | bank-slack step of make-signoff-1 on signoff-14's slow parasitics (runs/bank-slack.rst, the same figures) |
+| Bank read latency | at most 4 cycles, same for every bank | 4 in every bank | signoff-14, bench test=workload |
+| Skip loop | at most 7 cycles | 7 | signoff-14, bench test=workload |
+| Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | signoff-14, bench test=workload |
+| Core utilization | 52% at the outline | 52.0% at placement, 59.64% in the final layout (cells and macros over the core less the keep-out) | layout step of make-signoff-1 (scripts/check_layout.py) |
+| Cells | about 30,000 | 35,380 flat count with two lanes; 73,239 placed cells in the final layout with scan, the clock trees, repair and hold buffers (1.401 mm2 of cell area, as sign-off counts them) | synthesis-lanes-3, signoff-14 |
+| Routing | no overflow, no marker | 0 overflowed gcells at global route; 0 router markers; 0 antenna nets after the ECO's antenna round; no open, short or rule violation | wire-grt, make-signoff-1, signoff-14 |
+| Static IR drop | at most 3% per rail | VDD 0.90%, VSS 0.70%, fed at the six supply pad pairs; power 170.6 mW | signoff-14 |
+| Electrical | within Liberty's limits | met at every corner | signoff-14 |
+| Clock pin slew | at most 150 ps at typical | 124 ps, no pin over | signoff-14 |
+| DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26), DRC finds no counted marker. The 1,283 markers of the kit's recommended pad exit-length rules (Pad.fR) lie inside the kit's pad cells, where a bond pad meets its IO cell, and sign-off does not count them | signoff-14 |
 
 ## Status
 
@@ -98,14 +101,17 @@ Closed:
   signoff-11's currents, TM2.bR clear. No SDC limits clock-path slew, so
   that check does not apply;
 - DRC (no counted marker) and LVS (26 of 26) on the sealed and filled GDS
-  of drive-eco-4 (signoff-13).
+  of drive-eco-4 (signoff-13);
+- `make signoff` in one piece from a fresh checkout with an empty build
+  folder (make-signoff-1): every step passed, and the layout, netlist and
+  sign-off figures came out identical to drive-eco-4's and signoff-13's.
 
 Open (signoff/pending holds the sign-off item, the top layer):
-- `make signoff` has not been run in one piece from a clean checkout. The
-  layout of signoff-13 was built stage by stage, each stage rerun when its
-  inputs changed: the routed database of wire-route (commit f804413),
-  then the ECO stage of commit f9618ca (run from a script that differed
-  only in a comment);
+- a copy of the kit's antenna deck, made stricter than sign-off's so that
+  a diode or driver protects a gate only on the layers that already join
+  them, reads five nets at cumulative ratios of 200.00 to 200.54 against
+  200 (Ant.b) on the final GDS. Sign-off's antenna check and the router's
+  pass them. They are not repaired (runs/clean-1.rst);
 - setup margin at slow is thin (+0.021 ns): a box select register into
   the first test stage through a nand3_1 that drives 47.7 fF, just under
   the ECO's 0.05 pF bound for a buffer beside it;
