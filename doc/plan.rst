@@ -694,6 +694,19 @@ The rerouted nets bring new antenna misses (68 nets in the first run of
 the stage), so the ECO adds diodes and routes them in up to five rounds
 before the fill cells go in.
 
+The antenna repair also keeps a margin of 10% below the kit's limits. The
+router's check passes a gate up to a cumulative ratio of 200 on each
+metal, and the kit's deck, which measures the drawn shapes, read five nets
+of drive-eco-4 at 200.00 to 200.54. The router had the same gates at
+198.09 to 199.74, so the two differ by up to 1.2%. A later metal-only
+change can also lengthen a rerouted net by a few percent. The router's own
+repair takes a ratio margin on partial ratios only, and this kit's metal
+layers have cumulative limits only, so the ECO reads the check's verbose
+report itself. Every gate pin whose ratio on some layer is over 90% of its
+limit gets a diode placed beside it, and the diode's net is routed again,
+until the report shows no pin over 90%. On drive-eco-4's layout that was
+64 pins on 49 nets, each with a ratio between 180 and 200.
+
 The seal ring and fill are added to the GDS by flow/scripts/seal_fill.py:
 the kit's seal ring cell at the die edge, Activ and GatPoly fill in tiles
 kept 1.5 um from every cell outline, and metal fill on each layer that is

@@ -28,13 +28,13 @@ step() {
 step flow make sealed THREADS="$THREADS"
 
 # SIGN-OFF COMMAND
-# Only SIGNOFF PASS is signed off. OPEN means that every miss is on the pending list, so the run goes on and
-# the verdict is printed.
+# Only SIGNOFF PASS is signed off, so an OPEN verdict fails this step too. SIGNOFF_ARGS adds options, for example
+# --release or --record.
 verdict() {
-  signoff run signoff/twe_chip.toml -j "$THREADS"
-  local status=$?
+  signoff run signoff/twe_chip.toml -j "$THREADS" ${SIGNOFF_ARGS:-} | tee build/signoff-logs/verdict.log
+  local status=${PIPESTATUS[0]}
   echo "exit $status"
-  [ $status -eq 0 ]
+  [ $status -eq 0 ] && tail -n 1 build/signoff-logs/verdict.log | grep -q "^SIGNOFF PASS "
 }
 step command verdict
 grep "^SIGNOFF" build/signoff-logs/command.log || true

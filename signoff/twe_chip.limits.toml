@@ -6,8 +6,9 @@ cells = 60000                      # ceiling: twice the planned 30,000
 ir_drop_pct = 3
 
 [routing]
-top_layer = "Metal5"               # signals on Metal1 to Metal5
 top_supply_layer = "TopMetal2"     # grid on Metal5, TopMetal1 and TopMetal2
+# Signals on Metal1 to Metal5: the signal ports stand on the bond pads' TopMetal2,
+# so the bound is held on the routed signal wires (goals below), not on the ports.
 
 [decks]
 density = true                     # sealed and filled die
@@ -110,3 +111,17 @@ max = 4
 [[goal]]
 figure = "bench_skip_loop_cycles"
 max = 7
+
+# SIGNAL LAYERS: no routed signal or clock wire on TopMetal1 or TopMetal2
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0
+
+# OUTLINE, fixed at RTL freeze: 2,950 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 8702500

@@ -663,6 +663,145 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 }
 detailed_route {*}$route_args
 
+# ANTENNA MARGIN
+# The router's check passes a gate up to a cumulative ratio of 200 on each metal, and its repair applies a ratio
+# margin to partial ratios only, which this kit's metals do not carry. The kit's deck read five nets of
+# drive-eco-4 at 200.00 to 200.54, 0.3% to 1.2% above the router's figures for the same gates. The check's
+# verbose report is therefore read here, and every gate pin whose ratio on some layer lies within
+# ECO_ANTENNA_MARGIN percent of its limit gets a diode beside it. Each round routes the nets of its new diodes
+# again, and the rounds end when the report finds no pin within the margin.
+proc eco_antenna_margin_pins {report margin} {
+  set pins [dict create]
+  set stream [open $report]
+  set net ""
+  set pin ""
+  set layer ""
+  set ratio ""
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    set line [string trim $line]
+    switch -glob -- $line {
+      "" {
+      }
+      "Required ratio: *" {
+        set required [lindex $line 2]
+        if {$ratio eq "" || ![string is double -strict $required]} {
+          error "antenna report $report line $number not understood: $line"
+        }
+        if {$required > 0 && $ratio > $required * (1.0 - $margin / 100.0)} {
+          set share [expr {$ratio / $required}]
+          if {![dict exists $pins $pin] || $share > [lindex [dict get $pins $pin] 1]} {
+            dict set pins $pin [list $net $share $layer]
+          }
+        }
+        set ratio ""
+      }
+      "Partial area ratio: *" - "Cumulative area ratio: *" - "Partial side area ratio: *" -
+      "Cumulative side area ratio: *" {
+        set ratio [lindex $line end]
+        if {![string is double -strict $ratio]} {
+          error "antenna report $report line $number not understood: $line"
+        }
+      }
+      "Layer: *" {
+        set layer [lindex $line 1]
+      }
+      "Pin: *" {
+        set pin [lindex [split [regsub -all { +} $line " "] " "] 1]
+      }
+      "Net: *" {
+        set net [string range $line 5 end]
+      }
+      default {
+        error "antenna report $report line $number not understood: $line"
+      }
+    }
+  }
+  close $stream
+  if {$number == 0} {
+    error "antenna report $report is empty"
+  }
+  return $pins
+}
+
+proc eco_find_iterm {name} {
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "antenna report names pin $name, whose cell the database does not hold"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "antenna report names pin $name, which the database does not hold"
+  }
+  return $iterm
+}
+
+set diode_master [$db findMaster $::env(ECO_ANTENNA_DIODE)]
+if {$diode_master eq "NULL"} {
+  utl::error FLW 87 "No cell $::env(ECO_ANTENNA_DIODE)."
+}
+set ratio_report $::env(REPORTS_DIR)/5_5_eco_antenna_ratios.rpt
+set margin_diodes 0
+for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+  check_antennas -verbose -report_file $ratio_report
+  set margin_pins [eco_antenna_margin_pins $ratio_report $::env(ECO_ANTENNA_MARGIN)]
+  puts "ECO: antenna margin round $round, [dict size $margin_pins] pins within $::env(ECO_ANTENNA_MARGIN)% of\
+    their limit"
+  if {![dict size $margin_pins]} {
+    break
+  }
+  global_route -start_incremental
+  set new_diodes {}
+  set diode_nets [dict create]
+  dict for {name info} $margin_pins {
+    lassign $info net_name share layer
+    set iterm [eco_find_iterm $name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "antenna report names pin $name, which has no net"
+    }
+    set diode [odb::dbInst_create $block $diode_master eco_antenna_$margin_diodes]
+    [$diode findITerm A] connect $net
+    set box [$iterm getBBox]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    lappend new_diodes $diode
+    dict set diode_nets [$net getName] $net
+    incr margin_diodes
+    puts [format "ECO: diode beside %s, %.3f of its limit on %s" $name $share $layer]
+  }
+
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_diodes} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  foreach net [dict values $diode_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$route_args
+}
+puts "ECO: $margin_diodes diodes for the antenna margin"
+
 # ANTENNAS
 # The rerouted nets come back with new antenna misses (68 nets in the first run of this stage), so diodes are
 # added and routed in the same rounds as at detailed routing, before the fill cells take the room.
@@ -678,6 +817,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
+check_antennas -verbose -report_file $ratio_report
+set margin_pins [eco_antenna_margin_pins $ratio_report $::env(ECO_ANTENNA_MARGIN)]
+puts "ECO: [dict size $margin_pins] pins within $::env(ECO_ANTENNA_MARGIN)% of their antenna limit in the end"
 
 puts "ECO: after the changes, estimated on the rerouted nets"
 report_worst_slack -max -digits 3

@@ -301,5 +301,6 @@ measure("Density after fill")
 # OUTPUT
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(output, options)
 report(f"written {output}")
