@@ -110,28 +110,91 @@ proc pins {pattern} {
   return $found
 }
 
-set lane_requests [cells u_core/g_lane?*?.u_lane/request_*]
-set lane_data {}
-foreach lane $lanes {
-  lappend lane_data {*}[pins u_core/g_lane?$lane?.u_lane/e4_*/D]
+proc names {objects} {
+  return [lmap object $objects {get_full_name $object}]
 }
 
+proc without {objects removed} {
+  set gone [dict create]
+  foreach name [names $removed] {
+    dict set gone $name 1
+  }
+  set kept {}
+  foreach object $objects {
+    if {![dict exists $gone [get_full_name $object]]} {
+      lappend kept $object
+    }
+  }
+  return $kept
+}
+
+proc startpoints {to} {
+  return [get_fanin -to $to -startpoints_only -flat -trace_arcs enabled]
+}
+
+# A register input that no startpoint drives holds a constant (a tie cell, or a mode port under case analysis).
+# It is left out of every column and named below the tables.
+set constant {}
+
+proc driven {to} {
+  global constant
+  set kept {}
+  foreach pin $to {
+    if {[llength [without [startpoints $pin] $pin]]} {
+      lappend kept $pin
+    } elseif {[lsearch -exact $constant [get_full_name $pin]] < 0} {
+      lappend constant [get_full_name $pin]
+    }
+  }
+  return $kept
+}
+
+# The e4 valid, bank, slot, generation and demand bits come from the lane's own grant pipeline, so only the
+# data and stamp of the lane data register are reached from the bank.
+set lane_data {}
+foreach lane $lanes {
+  foreach field {data stamp} {
+    lappend lane_data {*}[pins u_core/g_lane?$lane?.u_lane/e4_$field*/D]
+  }
+}
+set lane_data [driven $lane_data]
+set lane_counts [driven [pins u_core/g_lane?*?.u_lane/outstanding*/D]]
+
 # WORST PATH PER SET
-# Each endpoint keeps its worst path from the given startpoints, so the path count is the number of endpoints
-# reached. An empty start list means every startpoint.
+# Each endpoint keeps its worst path from the given startpoints. Every listed endpoint must be reached and
+# every listed startpoint must feed one of them, so a list that is too short or too long stops the run.
 set results {}
+
+proc unit {start} {
+  if {[regexp {^u_core/g_lane\[(\d+)\]\.u_lane/request_} $start -> lane]} {
+    return "lane $lane"
+  } elseif {[string match u_core/u_decoder/* $start]} {
+    return "node write"
+  } elseif {[string match u_core/u_xbar/* $start]} {
+    return crossbar
+  }
+  return ""
+}
 
 proc measure {bank column from to} {
   global results
-  set arguments [list -path_delay max -to $to -group_path_count 1000000 -endpoint_path_count 1]
-  if {[llength $from]} {
-    lappend arguments -from $from
+  if {![llength $from] || ![llength $to]} {
+    error "bank $bank $column: [llength $from] startpoints, [llength $to] endpoints"
   }
-  set paths [find_timing_paths {*}$arguments]
-  set reached [llength [lsort -unique [lmap path $paths {get_full_name [get_property $path endpoint]}]]]
-  if {!$reached} {
-    error "bank $bank $column: no constrained path to [llength $to] endpoints"
+
+  set idle [names [without $from [get_cells -of_objects [startpoints $to]]]]
+  if {[llength $idle]} {
+    error "bank $bank $column: [llength $idle] listed startpoints feed no listed endpoint, [lrange $idle 0 4]"
   }
+
+  set paths [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1000000 \
+    -endpoint_path_count 1]
+  set ends [lmap path $paths {get_property $path endpoint}]
+  set missed [names [without $to $ends]]
+  if {[llength $missed]} {
+    error "bank $bank $column: [llength $missed] of [llength $to] listed endpoints not reached, [lrange $missed 0 4]"
+  }
+
   set worst [lindex $paths 0]
   foreach path $paths {
     if {[get_property $path slack] < [get_property $worst slack]} {
@@ -139,29 +202,35 @@ proc measure {bank column from to} {
     }
   }
   set start [get_full_name [get_property $worst startpoint]]
-  if {[regexp {g_lane\[(\d+)\]} $start -> lane]} {
-    set unit "lane $lane"
-  } elseif {[string match u_core/u_decoder/* $start]} {
-    set unit "node write"
-  } elseif {[string match u_core/u_xbar/* $start]} {
-    set unit crossbar
-  } else {
-    set unit [lindex [split $start /] 1]
-  }
+  set reached [llength [lsort -unique [names $ends]]]
   dict set results $bank $column [dict create slack [get_property $worst slack] reached $reached \
-    listed [llength $to] unit $unit start $start end [get_full_name [get_property $worst endpoint]]]
+    listed [llength $to] starts [llength $from] unit [unit $start] start $start \
+    end [get_full_name [get_property $worst endpoint]]]
 }
 
 foreach bank $banks {
   set node_bank u_core/g_bank?$bank?.u_bank
   set macros [cells $node_bank/*/macro]
-  set request_register [pins $node_bank/access_*/D]
+  set access_register [driven [pins $node_bank/access_*/D]]
 
   # E0 TO E1
   # The grant matching couples every lane request register to every bank, and the node write feeds the same
-  # logic, so the request path is taken from every startpoint, and once more from the lane registers alone.
-  measure $bank request {} $request_register
-  measure $bank lanes $lane_requests $request_register
+  # logic, so the request path is taken from its whole fan-in, and once more from the lane registers in it.
+  # The lanes never drive the write data (node write only) or the stamp (crossbar counter).
+  set request_starts [get_cells -of_objects [startpoints $access_register]]
+  set lane_starts {}
+  foreach start $request_starts {
+    set name [get_full_name $start]
+    if {[unit $name] eq ""} {
+      error "bank $bank request: startpoint $name is outside the lane requests, the decoder and the crossbar"
+    } elseif {[string match lane* [unit $name]]} {
+      lappend lane_starts $start
+    }
+  }
+  measure $bank request $request_starts $access_register
+  set lane_fields [without $access_register [pins $node_bank/access_data*/D]]
+  set lane_fields [without $lane_fields [pins $node_bank/access_stamp*/D]]
+  measure $bank lanes $lane_starts $lane_fields
 
   # E1 TO E2
   set sram_inputs [pins $node_bank/*/macro/A_ADDR*]
@@ -169,18 +238,25 @@ foreach bank $banks {
     lappend sram_inputs {*}[pins $node_bank/*/macro/$pin]
   }
   lappend sram_inputs {*}[pins $node_bank/read_*/D]
-  measure $bank sram_input [cells $node_bank/access_*] $sram_inputs
+  measure $bank sram_input [cells $node_bank/access_*] [driven $sram_inputs]
 
   # E2 TO E3
-  measure $bank sram_read $macros [pins $node_bank/return_data*/D]
+  measure $bank sram_read $macros [driven [pins $node_bank/return_data*/D]]
 
   # E3 TO E4
-  measure $bank return [cells $node_bank/return_*] $lane_data
+  # The data and stamp go to every lane data register, the valid bit and lane number only to the count of
+  # reads in flight.
+  set return_data [cells $node_bank/return_data*]
+  lappend return_data {*}[cells $node_bank/return_stamp*]
+  measure $bank return $return_data $lane_data
+  set return_tag [cells $node_bank/return_valid*]
+  lappend return_tag {*}[cells $node_bank/return_lane*]
+  measure $bank return_tag $return_tag $lane_counts
 }
 
 # TABLES
-set columns {request lanes sram_input sram_read return}
-set titles {Request "Lanes only" "SRAM input" "SRAM read" Return}
+set columns {request lanes sram_input sram_read return return_tag}
+set titles {Request "Lanes only" "SRAM input" "SRAM read" Return "Return tag"}
 set table_file $::env(BANK_SLACK_FILE)
 set csv_file [file rootname $table_file].csv
 if {[info exists ::env(BANK_SLACK_CSV)]} {
@@ -190,7 +266,7 @@ if {[info exists ::env(BANK_SLACK_CSV)]} {
 set slack_rows [list [list Bank {*}[lreplace $titles 1 0 From]]]
 set count_rows [list [list Bank {*}$titles]]
 set csv [open $csv_file w]
-puts $csv "bank,path,slack_ns,endpoints_reached,endpoints_listed,startpoint,endpoint"
+puts $csv "bank,path,slack_ns,endpoints_reached,endpoints_listed,startpoints_listed,startpoint,endpoint"
 set negative {}
 foreach bank $banks {
   set slacks {}
@@ -203,8 +279,8 @@ foreach bank $banks {
     if {$slack <= 0} {
       lappend negative [format "bank %d %s %.3f" $bank $title $slack]
     }
-    puts $csv [format "%d,%s,%.3f,%d,%d,%s,%s" $bank $column $slack [dict get $result reached] \
-      [dict get $result listed] [dict get $result start] [dict get $result end]]
+    puts $csv [format "%d,%s,%.3f,%d,%d,%d,%s,%s" $bank $column $slack [dict get $result reached] \
+      [dict get $result listed] [dict get $result starts] [dict get $result start] [dict get $result end]]
   }
   lappend slack_rows [list $bank {*}[lreplace $slacks 1 0 [dict get $results $bank request unit]]]
   lappend count_rows [list $bank {*}$counts]
@@ -247,6 +323,12 @@ if {[llength $negative]} {
   append text \n "Slack is not positive on [join $negative ", "]." \n
 } else {
   append text \n "Every slack in the table is positive." \n
+}
+if {[llength $constant]} {
+  append text \n "No startpoint drives these register inputs, so no column lists them:" \n\n
+  foreach pin [lsort -dictionary $constant] {
+    append text "- ``$pin``" \n
+  }
 }
 set report [open $table_file w]
 puts -nonewline $report $text
