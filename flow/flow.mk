@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	OBJECTS_DIR=$(abspath $(FLOW_WORK))/objects \
 	NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: synth floorplan place place-report place-all cts grt route eco final gds sealed flow-clean
+.PHONY: synth floorplan place place-report place-all cts grt route eco eco-timing final gds sealed flow-clean
 
 # STAGE KEYS
 # A stage runs again when the content of its inputs changes, never on their dates alone, so a checkout laid
@@ -37,7 +37,9 @@ KEY_CTS := $(call stage_key,$(KEY_PLACE),flow/settings/cts.mk flow/scripts/pre_c
 	flow/scripts/cts_repair.tcl flow/scripts/cts_tree.tcl)
 KEY_ROUTE := $(call stage_key,$(KEY_CTS),flow/settings/route.mk flow/scripts/route_layers.tcl)
 KEY_ECO := $(call stage_key,$(KEY_ROUTE),flow/settings/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco.tcl)
-KEY_FINISH := $(call stage_key,$(KEY_ECO),flow/settings/finish.mk)
+KEY_ECO_TIMING := $(call stage_key,$(KEY_ECO),flow/scripts/eco_timing_extract.tcl flow/scripts/eco_procs.tcl \
+	flow/scripts/eco_timing.tcl)
+KEY_FINISH := $(call stage_key,$(KEY_ECO_TIMING),flow/settings/finish.mk)
 KEY_SEALED := $(call stage_key,$(KEY_FINISH),flow/scripts/seal_fill.py)
 STAGE = flow/stage.sh
 
@@ -84,11 +86,18 @@ eco: route
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco'
 
+# The second pass extracts the first pass's database and repairs setup on the nets as routed
+# (flow/scripts/eco_timing.tcl).
+eco-timing: eco
+	$(STAGE) eco_timing $(KEY_ECO_TIMING) $(FLOW_RESULTS)/5_6_eco.odb bash -c 'set -e; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_6_eco'
+
 # The finish starts from the ECO's database in place of the flow's density fill, which this platform leaves out.
-final: eco
+final: eco-timing
 	$(STAGE) final $(KEY_FINISH) $(FLOW_RESULTS)/6_final.gds bash -c 'set -e; \
-	  cp $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/6_1_fill.odb; \
-	  cp $(FLOW_RESULTS)/5_5_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc; \
+	  cp $(FLOW_RESULTS)/5_6_eco.odb $(FLOW_RESULTS)/6_1_fill.odb; \
+	  cp $(FLOW_RESULTS)/5_6_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc; \
 	  $(ORFS) do-6_final.sdc do-6_report elapsed do-gds'
 
 sealed: final

@@ -1,0 +1,132 @@
+# SECOND ECO PASS
+# The first pass (eco.tcl) times the nets that it creates without parasitics, since they are routed only at its
+# end. In signoff-15 its layout missed setup by 0.106 ns at slow, through an a221oi_1 and a nand3_1 of the slot
+# select that drove 47 fF and 42 fF, while the first pass had read +0.136 ns. This pass reads the database that
+# the first pass routed, with parasitics extracted from it, and repeats the setup sizing and the buffers beside
+# one-size gates. It then places and routes what changed, keeps the antenna margin, fills and writes
+# 5_6_eco.odb. The settings are those of flow/settings/eco.mk.
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_procs.tcl]
+load_design 5_5_eco.odb 5_5_eco.sdc
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(RESULTS_DIR)/5_5_eco_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_5_eco_fast.spef
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [eco_cell_state $inst]
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+puts "ECO: second pass, before the changes"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# SETUP
+# Sizing only, without pin swaps, on parasitics read again after each pass (eco.tcl, SETUP).
+set setup_tns [eco_slack_ns total_negative_slack_cmd max]
+set setup_pass 0
+while {$setup_tns < 0 && $setup_pass < $::env(ECO_SETUP_PASSES)} {
+  incr setup_pass
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+  read_spef -corner slow $::env(RESULTS_DIR)/5_5_eco_slow.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/5_5_eco_fast.spef
+  set tns [eco_slack_ns total_negative_slack_cmd max]
+  puts "ECO: setup pass $setup_pass read [format %.3f [eco_slack_ns worst_slack_cmd max]] ns, total\
+    [format %.3f $tns] ns"
+  if {$tns < $setup_tns + 0.01} {
+    break
+  }
+  set setup_tns $tns
+}
+
+# DRIVER BUFFERS
+# The same bounds as the first pass, now on the nets as the first pass routed them.
+set slow_scene [sta::find_scene slow]
+if {$slow_scene eq "NULL" || $slow_scene eq ""} {
+  utl::error FLW 85 "No slow corner in the session."
+}
+set buffer_master [$db findMaster $::env(ECO_DRIVER_BUFFER)]
+if {$buffer_master eq "NULL"} {
+  utl::error FLW 86 "No cell $::env(ECO_DRIVER_BUFFER)."
+}
+set load_limit [expr {$::env(ECO_DRIVER_BUFFER_LOAD) * 1e-12}]
+set buffered_gates [dict create]
+for {set round 1} {$round <= $::env(ECO_DRIVER_BUFFER_ROUNDS)} {incr round} {
+  set new 0
+  foreach inst [dict values [eco_weak_drivers $::env(ECO_DRIVER_BUFFER_SLACK) $load_limit $slow_scene]] {
+    if {[dict exists $buffered_gates [$inst getName]]} {
+      continue
+    }
+    incr new [eco_buffer_driver $inst $buffer_master eco2_drive_[dict size $buffered_gates]]
+    dict set buffered_gates [$inst getName] 1
+  }
+  puts "ECO: driver buffer round $round buffered $new gates, [format %.3f [eco_slack_ns worst_slack_cmd max]] ns"
+  if {$new == 0} {
+    break
+  }
+}
+
+# HOLD
+if {[eco_slack_ns worst_slack_cmd min] < $::env(HOLD_SLACK_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+}
+puts "ECO: second pass after repair, with no parasitics yet for the new nets"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# PLACEMENT AND ROUTING OF WHAT CHANGED
+set changed [eco_place_changed $before]
+puts "ECO: [llength $changed] new or changed cells"
+set nets [eco_changed_nets $before]
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $nets] nets to route again"
+global_route -end_incremental -allow_congestion
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_6_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+
+# ANTENNAS
+set ratio_report $::env(REPORTS_DIR)/5_6_eco_antenna_ratios.rpt
+set diodes [eco_antenna_margin_rounds eco2_antenna $ratio_report $::env(ECO_ANTENNA_MARGIN) \
+  $::env(ECO_ANTENNA_ROUNDS) $route_args]
+puts "ECO: $diodes diodes for the antenna margin"
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+puts "ECO: $antenna_rounds antenna rounds"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+check_antennas -report_file $::env(REPORTS_DIR)/5_6_eco_antennas.log
+check_antennas -verbose -report_file $ratio_report
+set margin_pins [eco_antenna_margin_pins $ratio_report $::env(ECO_ANTENNA_MARGIN)]
+puts "ECO: [dict size $margin_pins] pins within $::env(ECO_ANTENNA_MARGIN)% of their antenna limit in the end"
+
+puts "ECO: second pass after the changes, estimated on the rerouted nets"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+orfs_write_db $::env(RESULTS_DIR)/5_6_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_6_eco.sdc
