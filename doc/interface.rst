@@ -86,6 +86,30 @@ the walk. Every walk over any memory contents ends within 2,048 tests.
 A list entry is 12 bits: the flag in bit 11 and the node address in bits
 10:0.
 
+Prefetch
+--------
+
+While CTRL bit 3 is set, a walk reads one node ahead of the node that it is
+on. Once the read of its current node n has been granted, a prefetch of n+1
+is requested, if n+1 is below the node count. That is at the grant of a
+demand read of n, or at the test decision that makes n current when n was
+read as a prefetch. A step to n+1, by descent or by a skip pointer, uses the
+prefetch. Any other step, or the end of the walk, cancels it.
+
+A walk can step to n+1 while the prefetch of n+1 still waits for its grant.
+The request then becomes a demand where it waits, so it is granted ahead of
+prefetches, and the prefetch of n+2 follows at its grant. A prefetch that
+is granted in the cycle of that test decision stays a prefetch, and the
+prefetch of n+2 follows at once. Either way n+2 is read only if it is below
+the node count. Such a step costs a demand read only when its prefetch was
+not granted by then, and LOOP counts it like a skip.
+
+A walk therefore reads only the nodes that it tests and the node after each
+of them, and never a node at or beyond the node count. A bank that holds
+none of these nodes for the walks since the last clear of the monitors
+keeps BANK_LAT at its reset value. While CTRL bit 3 is clear, every node is
+read by demand.
+
 Input link
 ----------
 
@@ -132,9 +156,13 @@ Packets take effect in the order sent, with these rules:
   uncommitted and is answered with BAD_COMMIT.
 - NOP and reserved headers take one beat each.
 - A GROUP while no tree is committed is answered with NO_TREE and is not
-  walked. Otherwise it waits until a lane has a free walk slot.
-  Which lane takes it is free. A walk that meets no other request takes the
-  same number of cycles and bank reads on every lane.
+  walked. Otherwise it waits until an enabled lane has a free walk slot.
+  Groups go to the lanes in rotation. A group goes to the first such lane
+  after the lane that took the previous group, counting upward and from the
+  highest lane back to lane 0. After rst_n or a core reset the count starts
+  at the highest lane, so the first group goes to the lowest such lane.
+  Which slot of the lane it takes is free. A walk that meets no other
+  request takes the same number of cycles and bank reads on every lane.
 - A REG_READ is answered by a REG_READ status frame. It reads the register
   when the decoder reaches the packet, so a counter need not yet include the
   walks of earlier groups.

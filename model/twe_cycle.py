@@ -186,21 +186,17 @@ class Model:
 
     def dispatch_step(self, cycle):
         # the group handed over in this cycle reaches its slot at the next edge plus one
-        handed = False
-        if self.dispatch is not None:
-            best = None
-            for k in range(self.lane_count):
-                lane = self.lanes[(self.dispatch_pointer + k) % self.lane_count]
-                free = lane.free_slots()
-                if free and (best is None or len(free) > len(best[1])):
-                    best = (lane, free)
-            if best is not None:
-                lane, free = best
+        if self.dispatch is None:
+            return False
+        for k in range(self.lane_count):
+            lane = self.lanes[(self.dispatch_pointer + k) % self.lane_count]
+            free = lane.free_slots()
+            if free:
                 lane.starting.append((cycle + 2, free[0], self.dispatch))
                 self.dispatch_pointer = (lane.number + 1) % self.lane_count
                 self.dispatch = None
-                handed = True
-        return handed
+                return True
+        return False
 
     # CROSSBAR
     def crossbar(self, cycle):

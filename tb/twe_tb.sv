@@ -221,6 +221,7 @@ module twe_tb;
   int           walk_position [0:MAX_WALKS-1];
   logic [11:0]  walk_tag      [0:MAX_WALKS-1];
   logic [3:0]   walk_lanes    [0:MAX_WALKS-1];
+  logic [4:0]   walk_slot     [0:MAX_WALKS-1];  // from the first frame
   int           walks = 0;
   int           first_open = 0;
   int           open_walks = 0;
@@ -470,6 +471,7 @@ module twe_tb;
       end
       if (!walk_lanes[walk][slot[4:3]])
         fail($sformatf("tag %0d walked on lane %0d, which was disabled", tag, slot[4:3]));
+      walk_slot[walk] = slot;
       walk_position[walk] = 1;
       if (kind == KIND_START_END) begin
         if (walk_count[walk] != 1)
@@ -770,6 +772,7 @@ module twe_tb;
       walk_position[walks] = 0;
       walk_tag[walks] = tag;
       walk_lanes[walks] = ctrl_value;
+      walk_slot[walks] = 5'h1F;
       walks = walks + 1;
       open_walks = open_walks + 1;
       expect_tests = expect_tests + tests;
@@ -1016,6 +1019,26 @@ module twe_tb;
         node[122:112] = 11'(skip);
         node[123] = depth[i+1] <= depth[i] || i == count - 1;
         node[127:124] = node[123] ? 4'(random32()) : 4'h0;
+        send_node(i, node);
+      end
+      send_commit(count);
+    endfunction
+
+    // Subtrees of four nodes in a row, ending on a leaf at count - 1, with count = 4 * subtrees + 3.
+    // BOX_FAR opens the first node of each subtree and accepts the second, so its walk descends
+    // onto 4j+1 and skips to 4j+4, until it descends onto the last leaf. Nodes 4j+3 are never
+    // tested, and the node after each tested node is 4j+1, 4j+2 or the count.
+    function void send_chain_tree(input int subtrees);
+      int count;
+      count = 4 * subtrees + 3;
+      for (int i = 0; i < count; i++) begin
+        logic [127:0] node;
+        node = '0;
+        for (int axis = 0; axis < 3; axis++)
+          node[32*axis +: 32] = 32'h8000_0000;
+        node[111:96] = (i % 4 == 1 && i != count - 2) ? 16'h0000 : 16'hFC00;
+        node[122:112] = 11'(i % 4 == 0 ? i + 4 : i % 4 == 1 ? i + 3 : i + 1);
+        node[123] = i % 4 >= 2;
         send_node(i, node);
       end
       send_commit(count);
@@ -1976,6 +1999,90 @@ module twe_tb;
                            group, round, prefetch[3], lane, busy[lane], loop[lane], latency[lane], busy[0], loop[0],
                            latency[0]));
       end
+    end
+    board.send_reg_write(REG_CTRL, {28'h0, 4'(8 | ((1 << lanes) - 1))});
+    check_counters();
+
+    board.send_chain_tree(5);
+    board.check_reg(REG_STATUS, {4'h0, 12'(node_count), 16'h0001});
+    wait_quiet();
+    check_rotation();
+    check_reads_ahead();
+  endtask
+
+  // ROTATION
+  // A core reset restarts the rotation. No lane gets more than five of these walks, so every enabled
+  // lane always has a free slot and the rotation alone picks the lane.
+  task automatic check_rotation();
+    int first;
+    int last;
+    logic [3:0] every_lane;
+    every_lane = 4'(8 | ((1 << lanes) - 1));
+    board.send_core_reset();
+    wait_quiet();
+    first = walks;
+    for (int i = 0; i < 2 * lanes; i++)
+      board.send_group(BOX_FAR, board.next_tag());
+    for (int lane = lanes - 1; lane >= 0; lane--) begin
+      board.send_reg_write(REG_CTRL, {28'h0, 4'(8 | (1 << lane))});
+      board.send_group(BOX_FAR, board.next_tag());
+    end
+    board.send_reg_write(REG_CTRL, {28'h0, every_lane});
+    for (int i = 0; i < lanes + 1; i++)
+      board.send_group(BOX_FAR, board.next_tag());
+    wait_quiet();
+
+    last = lanes - 1;
+    for (int w = first; w < walks; w++) begin
+      int lane;
+      lane = -1;
+      for (int k = 1; k <= lanes && lane < 0; k++)
+        if (walk_lanes[w][(last + k) % lanes])
+          lane = (last + k) % lanes;
+      if (int'(walk_slot[w][4:3]) != lane) begin
+        fail($sformatf("group %0d after the core reset (tag %0d, lanes %b) went to lane %0d (walk slot %0d), the rotation gives lane %0d",
+                       w - first, walk_tag[w], walk_lanes[w][2:0], walk_slot[w][4:3], walk_slot[w], lane));
+        if (walk_slot[w][4:3] == 2'd3)
+          return;
+      end
+      last = int'(walk_slot[w][4:3]);
+    end
+  endtask
+
+  // READS AHEAD
+  // Each lane alone takes a long stream of walks, so that all its slots run walks while requests
+  // contend for its one grant a cycle, and many descents find their prefetch still waiting. Gaps of
+  // random length between the groups vary the timing. A bank that holds no node that a walk may
+  // read must show no read.
+  task automatic check_reads_ahead();
+    logic [3:0] readable;
+    logic [31:0] value;
+    readable = '0;
+    void'(board.model_walk(BOX_FAR, node_count));
+    foreach (walk_nodes[i]) begin
+      readable[walk_nodes[i] % 4] = 1'b1;
+      if (walk_nodes[i] + 1 < node_count)
+        readable[(walk_nodes[i] + 1) % 4] = 1'b1;
+    end
+    if (readable == 4'hF)
+      fail("bench: the walks of the chain tree may read every bank");
+
+    for (int lane = 0; lane < lanes; lane++) begin
+      board.send_reg_write(REG_CTRL, {28'h0, 4'(8 | (1 << lane))});
+      board.send_reg_write(REG_CLEAR, 32'h2);
+      for (int i = 0; i < 240; i++) begin
+        board.send_group(BOX_FAR, board.next_tag());
+        repeat (random_below(3))
+          board.send_nop();
+      end
+      wait_quiet();
+      for (int b = 0; b < 4; b++)
+        if (!readable[b]) begin
+          read_reg(8'(REG_BANK_LAT + b), value);
+          if (value != MONITOR_RESET)
+            fail($sformatf("lane %0d alone: BANK_LAT%0d reads %08h, though no walk may read a node of bank %0d", lane, b,
+                           value, b));
+        end
     end
     board.send_reg_write(REG_CTRL, {28'h0, 4'(8 | ((1 << lanes) - 1))});
     check_counters();
