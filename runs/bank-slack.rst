@@ -2,19 +2,21 @@ Per-bank request and return slack
 =================================
 
 Written by make bank-slack (flow/scripts/bank_slack.tcl) on the final layout
-of make-signoff-1 (commit 49acb43) with signoff-14's slow-corner parasitics
-(maximum RC). The tables and the closing lines of its report are copied
-here.
+of closure-eco-2 (commit 658c1aa) with the slow-corner parasitics (maximum
+RC) that sign-off run signoff-16 extracted from it. The tables and the
+closing lines of its report are copied here. The counts of the earlier
+script below were read on the final layout of make-signoff-1 (commit
+49acb43) with signoff-14's parasitics.
 
 .. table:: Slow-corner setup slack (ns) by bank, parasitics from slow_1p08V_125C.spef, propagated clocks, 6_final.odb
 
    ==== ======= ========== ========== ========== ========= ====== ==========
    Bank Request From       Lanes only SRAM input SRAM read Return Return tag
    ==== ======= ========== ========== ========== ========= ====== ==========
-   0    0.437   crossbar   0.716      5.078      1.416     4.150  5.053
-   1    0.960   node write 1.163      5.080      1.439     3.769  5.004
-   2    0.550   node write 0.718      5.206      1.365     4.052  5.034
-   3    0.286   node write 0.479      5.829      1.374     3.507  5.002
+   0    0.451   crossbar   0.716      5.048      1.418     4.127  5.053
+   1    0.937   node write 1.134      5.076      1.440     3.759  5.004
+   2    0.475   node write 0.673      5.161      1.374     3.996  5.034
+   3    0.305   node write 0.528      5.823      1.382     3.443  5.002
    ==== ======= ========== ========== ========== ========= ====== ==========
 
 .. table:: Endpoints reached out of endpoints listed
@@ -95,8 +97,12 @@ The slack figures of the five old columns did not change.
   access_lane[1], read_lane[1] and return_lane[1] stay as 12 registers
   that hold 0. The lanes compare return_lane with their own number
   (twe_lane.sv, line 322), so the flow cannot remove them either. This is
-  a matter for the RTL, which is unchanged here. The script now leaves the
-  bit out and names it below the tables.
+  a fault of the design: with two lanes these 12 registers hold a constant
+  and serve no function. The field needs one bit per lane count, so the fix
+  sizes it from LANES. That is a change to the RTL after its freeze and a
+  rebuild from synthesis, which this run did not make, so it stays open in
+  the README. The script now leaves the bit out and names it below the
+  tables.
 - Lanes only, 133 bits in each bank. access_data (128 bits) is fed only by
   the decoder's group_box, the node write data, which no lane drives.
   access_stamp (4 bits) is fed only by the crossbar's stamp_now counter.
@@ -107,7 +113,9 @@ The slack figures of the five old columns did not change.
   request_generation registers, which reach no bank. The crossbar and the
   bank carry the slot, generation and demand of each read in the RTL, but
   no lane reads them back, so floorplan removed these 60 bank registers
-  (15 in each bank) among its 297 unused instances.
+  (15 in each bank) among its 297 unused instances. They cost no cell, but
+  the ports and registers stand in the RTL without a function, which is
+  open with the lane field above.
 - Return, 22 bits. e4_valid, e4_bank (2 bits), e4_slot (6), e4_generation
   and e4_demand of each lane have only the lane's own arrival registers in
   their fan-in. The lane follows its own grants and knows the slot and

@@ -53,3 +53,7 @@ signoff-12,sign-off (full run; 7 jobs; stopped) on drive-eco-3,0.004,0,0.028,,,0
 signoff-13,sign-off (full run; 7 jobs) on drive-eco-4,0.021,0,0.044,,,0,,LVS 26 of 26; DRC: no counted marker; all decks finished (6953 s); SIGNOFF OPEN,73239,1.401,first full run with every timing item met: setup +0.021 ns slow; hold +0.044 ns fast; output setup +0.082 hold +0.112; electrical met; clock pin slew 124 ps; IR 0.90% 0.70%; power 170.6 mW; bench 16 of 16; mutants 28 of 30; gatesim 24 of 24; only open item the locked top layer (signal ports on the bond pads' TopMetal2)
 make-signoff-1,make signoff from a fresh checkout (14 threads): flow to the sealed GDS,0.021,0,0.044,,,0,,0 router markers; 0 antenna nets after 1 round,73239,1.401,first run of make signoff in one piece (commit c4ffcf8; empty build folder): 9848 s to the sealed GDS; every database from placement to the routed one identical to wire-route's and from the ECO on to drive-eco-4's (detailed route 1 h 31 min at 14 threads against 2 h 29 min at 8); the sealed GDS equal to drive-eco-4's by strmcmp; own checks pass; 4 h 45 min in all (runs/clean-1.rst)
 signoff-14,sign-off (full run; 14 jobs) within make-signoff-1,0.021,0,0.044,,,0,,LVS 26 of 26; DRC: no counted marker; all decks finished (6869 s); SIGNOFF OPEN,73239,1.401,the command step of make signoff: 29 passed; only open item the locked top layer; record check 21 of 21 figures equal to signoff-13's
+closure-eco,ECO first pass with the 10% antenna margin (14 threads) to the sealed GDS,-0.106,-0.302,,,,0,,0 router markers; 99 diodes in 4 margin rounds; 0 pins within 10% of the antenna limit,,,"commit a2b2415: the ECO reads the router's verbose antenna report and puts a diode beside each gate over 90% of its limit; driver-buffer bound 0.04 pF; 898 changed cells, 268 driver buffers; 67 min; its slack as read by signoff-15 (runs/closure-1.rst)"
+signoff-15,sign-off (14 jobs; stopped after the slack check) on closure-eco,-0.106,-0.302,,,,0,,not finished: stopped once slack had failed,,,"setup -0.106 ns at slow, 3 endpoints, through an a221oi_1 and a nand3_1 of lane 0's slot select at 47.2 and 42.1 fF; the first ECO pass had read +0.136 ns without parasitics on its new nets; every check before slack passed"
+closure-eco-2,second ECO pass on the extracted first pass (14 threads) to the sealed GDS,0.081,0,0.050,,,0,,0 router markers; 0 antenna violations; 0 pins within 10%,73379,1.403,"commit c948ffa: setup sizing and 7 driver buffers on parasitics extracted from closure-eco; session -0.106 ns before and +0.139 ns after; 20 changed cells, 42 nets rerouted; 19 min"
+signoff-16,sign-off (full run; 14 jobs; --record) on closure-eco-2,0.081,0,0.050,,,0,,LVS 26 of 26; DRC: no counted marker; all decks finished (7170 s); SIGNOFF PASS,73379,1.403,"first SIGNOFF PASS (commit 658c1aa): 29 passed; setup +0.081 ns slow (core clock +0.138); hold +0.050 fast; shift setup +0.433; mutants 30 of 30; power 170.7 mW; IR 0.90% 0.70%; no wire on TopMetal1 or TopMetal2 (runs/closure-1.rst)"

@@ -8,49 +8,49 @@ SRAM banks and return each group's interaction list over a 32-bit DDR output
 link. The chip is built in IHP SG13G2 with OpenROAD-flow-scripts as one flat
 level, twe_chip, with its pad ring for a 100-lead QFN, at 118 MHz.
 
-![Routed and filled layout](runs/drive-eco-4.png)
+![Routed and filled layout](runs/closure.png)
 
-The full chip as built by the flow on main (run drive-eco-4, whose layout
-make-signoff-1 rebuilt unchanged; cells shown): 92 pads, the eight node-bank
-macros in four pairs in the south half with their register channels, the two
-list-buffer macros in the north, the two lanes side by side between them,
-the output register strip along the east and north edges, and the 350 um
-keep-out in the north-east corner.
+The full chip as built by the flow on main (run closure-eco-2, signed off
+by signoff-16; cells shown): 92 pads, the eight node-bank macros in four
+pairs in the south half with their register channels, the two list-buffer
+macros in the north, the two lanes side by side between them, the output
+register strip along the east and north edges, and the 350 um keep-out in
+the north-east corner.
 
 ## Targets and results
 
-`make signoff` has run in one piece from a fresh checkout of commit
-c4ffcf8 with an empty build folder (run make-signoff-1, runs/clean-1.rst):
-the flow to the sealed and filled GDS in 2 h 44 min, the full sign-off
-(signoff-14, both modes, every check) and the project's own checks, 4 h
-45 min in all, 7 steps passed. Its layout is identical to that of
-drive-eco-4, and signoff-14 gave every figure that signoff-13 gave on it
-(runs/signoff.csv). The figures below are from those runs.
-
-The chip is not signed off: signoff-14 ends SIGNOFF OPEN. Every check of
-function, timing, electrical limits, power, IR drop, DRC and LVS passes,
-and the one open item is the locked top layer, which counts the 66 signal
-ports on the bond pads' TopMetal2 (signoff/pending).
+The chip is signed off: `signoff run signoff/twe_chip.toml` ended SIGNOFF
+PASS on the layout that main builds (run signoff-16 on commit 658c1aa, both
+modes, every corner and check, 29 passed, runs/closure-1.rst), with the
+locked limits copied unchanged and signoff/pending empty. Its figures are
+in runs/signoff.csv. The layout is that of closure-eco-2, which reran the
+ECO stages from the routed database of make-signoff-1. `make signoff` has
+not yet run in one piece on this commit from a fresh checkout; the last
+such run (make-signoff-1, runs/clean-1.rst) was of commit c4ffcf8, before
+the ECO changes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | met, +0.021 ns (-0.007 ns in signoff-9, -0.121 ns in signoff-8, -0.388 ns in signoff-7) | signoff-14 |
-| in_ready, 4 ns board delay into 8 pF | met at the link clock | met | signoff-14 |
-| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | met at every corner: setup +0.082 ns and hold +0.112 ns at slow; port skew 0.23 ns at slow | signoff-14 |
-| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-14 |
-| Hold, every corner | >= 0 with 50 ps uncertainty | met in both modes (+0.044 ns at fast) | signoff-14 |
-| Scan shift at 20 MHz | met | recovery, scan-input hold and scan port skew met (0.15 ns against 1.5 ns); four chains of 2,739 flops shift through in simulation | signoff-14; scan shift step of make-signoff-1 |
-| Bank request and return slack, each bank | positive at one latency, routed | request +0.286 to +0.960 ns, return +3.507 to +4.150 ns, SRAM read +1.365 to +1.439 ns; every column positive | bank-slack step of make-signoff-1 on signoff-14's slow parasitics (runs/bank-slack.rst, the same figures) |
-| Bank read latency | at most 4 cycles, same for every bank | 4 in every bank | signoff-14, bench test=workload |
-| Skip loop | at most 7 cycles | 7 | signoff-14, bench test=workload |
-| Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | signoff-14, bench test=workload |
-| Core utilization | 52% at the outline | 52.0% at placement, 59.64% in the final layout (cells and macros over the core less the keep-out) | layout step of make-signoff-1 (scripts/check_layout.py) |
-| Cells | about 30,000 | 35,380 flat count with two lanes; 73,239 placed cells in the final layout with scan, the clock trees, repair and hold buffers (1.401 mm2 of cell area, as sign-off counts them) | synthesis-lanes-3, signoff-14 |
-| Routing | no overflow, no marker | 0 overflowed gcells at global route; 0 router markers; 0 antenna nets after the ECO's antenna round; no open, short or rule violation | wire-grt, make-signoff-1, signoff-14 |
-| Static IR drop | at most 3% per rail | VDD 0.90%, VSS 0.70%, fed at the six supply pad pairs; power 170.6 mW | signoff-14 |
-| Electrical | within Liberty's limits | met at every corner | signoff-14 |
-| Clock pin slew | at most 150 ps at typical | 124 ps, no pin over | signoff-14 |
-| DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26), DRC finds no counted marker. The 1,283 markers of the kit's recommended pad exit-length rules (Pad.fR) lie inside the kit's pad cells, where a bond pad meets its IO cell, and sign-off does not count them | signoff-14 |
+| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | met, +0.138 ns on the core clock (+0.021 ns in signoff-14, -0.106 ns in signoff-15) | signoff-16 |
+| in_ready, 4 ns board delay into 8 pF | met at the link clock | met | signoff-16 |
+| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | met at every corner: setup +0.081 ns and hold +0.114 ns at slow; port skew 0.22 ns at slow | signoff-16 |
+| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-16 |
+| Hold, every corner | >= 0 with 50 ps uncertainty | met in both modes (+0.050 ns at fast) | signoff-16 |
+| Scan shift at 20 MHz | met | setup +0.433 ns (reset trees), hold +0.050 ns; four chains of 2,739 flops shift through in simulation | signoff-16; scan shift on the final netlist of closure-eco-2 |
+| Bank request and return slack, each bank | positive at one latency, routed | request +0.305 to +0.937 ns, return +3.443 to +4.127 ns, SRAM read +1.374 to +1.440 ns; every column positive and every listed endpoint reached | bank-slack on signoff-16's slow parasitics (runs/bank-slack.rst) |
+| Bank read latency | at most 4 cycles, same for every bank | 4 in every bank | signoff-16, bench test=workload |
+| Skip loop | at most 7 cycles | 7 | signoff-16, bench test=workload |
+| Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | signoff-16, bench test=workload |
+| Core utilization | 52% at the outline | 52.0% at placement, 59.67% in the final layout (cells and macros over the core less the keep-out) | layout check on closure-eco-2 (scripts/check_layout.py) |
+| Outline | fixed at RTL freeze | die 8,702,500 um2 (2,950 um square), goal met | signoff-16 |
+| Cells | about 30,000 | 35,380 flat count with two lanes; 73,379 placed cells in the final layout with scan, the clock trees, repair, hold buffers and antenna diodes (1.403 mm2 of cell area, as sign-off counts them) | synthesis-lanes-3, signoff-16 |
+| Signal layers | Metal1 to Metal5 | 0 um of signal or clock wire on TopMetal1 and TopMetal2 | signoff-16 |
+| Routing | no overflow, no marker | 0 overflowed gcells at global route; 0 router markers; 0 antenna violations, and no gate over 90% of its antenna limit by the router's model (highest cumulative ratio 179.6 of 200) | wire-grt, closure-eco-2, signoff-16 |
+| Static IR drop | at most 3% per rail | VDD 0.90%, VSS 0.70%, fed at the six supply pad pairs; power 170.7 mW | signoff-16 |
+| Electrical | within Liberty's limits | met at every corner | signoff-16 |
+| Clock pin slew | at most 150 ps at typical | 118 ps, no pin over | signoff-16 |
+| DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26), DRC finds no counted marker. The 1,283 markers of the kit's recommended pad exit-length rules (Pad.fR) lie inside the kit's pad cells, where a bond pad meets its IO cell, and sign-off does not count them | signoff-16 |
+| Function, coverage, mutants | bench passes on RTL and netlists | bench 16 of 16, gate-level 24 of 24, lines 100%, branches 99.5%, mutants 30 of 30 and 20 of 20 | signoff-16 |
 
 ## Status
 
@@ -60,10 +60,11 @@ Closed:
   (doc/pads.rst and doc/bonding.svg, generated by scripts/bonding.py);
 - bit-exact reference model, cycle model and the generated test cases;
 - RTL of every unit at full size, LANES = 2, and the top-level testbench
-  with twelve runs; coverage (90% bar) and mutants (28 of 30, 20 of 20 in
-  control logic) are in the landing checks; gate-level simulation passes
-  every run on the synthesized and the final netlist (signoff-13 on
-  drive-eco-4);
+  with twelve runs; coverage (90% bar) and mutants (30 of 30, 20 of 20 in
+  control logic, since the lanes run checks the dispatch rotation and the
+  prefetch upgrade that the interface note now fixes) are in the landing
+  checks; gate-level simulation passes every run on the synthesized and
+  the final netlist (signoff-16);
 - RTL freeze at commit 3278426, with the die (2,950 x 2,950 um) and the
   core (2,229.60 x 2,226.42 um at 360.00, 362.88) fixed (runs/freeze.rst);
 - the flow from synthesis to a routed, sealed and filled GDS, each stage
@@ -77,52 +78,61 @@ Closed:
   global route without overflow;
 - the clock trees: the slot gates clocked from the macro tree net that
   levels their registers with the rest, far register pins behind leaf
-  buffers, so that no clock pin reads over 150 ps at typical (124 ps in
-  signoff-13, runs/tree-1.rst);
+  buffers, so that no clock pin reads over 150 ps at typical (118 ps in
+  signoff-16, runs/tree-1.rst);
 - metal fill along each layer's routing direction, with bars of
   neighbouring pieces kept 0.6 um apart: the density deck finds no marker;
 - clock-domain crossings listed with their schemes (crossings 5 of 5);
-- the ECO stage on the routed database (runs/eco-1.rst to eco-5.rst),
-  which repairs on the extracted parasitics of each corner (maximum RC at
-  slow, minimum RC at fast, as sign-off reads them): sizing for slew and
-  capacitance with 10% wire margin, setup sizing in passes on parasitics
-  read again after each, a buffer beside each one-size gate that misses
-  slew or drives a long net from a near-critical output, the reset trees held
-  to the shift mode's bound, a buffer that takes the link tree's far roots
-  off the capture branch, the scan chain end, two delay cells before the
-  out_clk register (the output link meets its window at every corner),
-  hold repair with the scan inputs, antenna rounds. Setup, hold, slew and
-  capacitance are met at every corner in signoff-13;
+- the ECO stages on the routed database (runs/eco-1.rst to eco-5.rst and
+  closure-1.rst). The first pass repairs on the extracted parasitics of
+  each corner (maximum RC at slow, minimum RC at fast, as sign-off reads
+  them): sizing for slew and capacitance with 10% wire margin, setup sizing
+  in passes, a buffer beside each one-size gate that misses slew or drives
+  over 0.04 pF from a near-critical output, the reset trees held to the
+  shift mode's bound, a buffer that takes the link tree's far roots off
+  the capture branch, the scan chain end, two delay cells before the
+  out_clk register, hold repair with the scan inputs, and antenna rounds
+  that keep every gate 10% below its limit. The second pass extracts the
+  first pass's layout and repeats the setup sizing and driver buffers on
+  the nets as routed, since the first pass times its own new nets without
+  parasitics;
 - the per-bank request and return slack table on the routed layout,
-  positive for every bank with sign-off's slow-corner parasitics;
+  positive for every bank with sign-off's slow-corner parasitics; each
+  column lists only the endpoints that its path feeds, and the run fails
+  on one that no path reaches;
 - the project's own layout checks (scripts/check_layout.py) on the final
-  layout of drive-eco-4: utilization 59.64% (52.0% at placement), keep-out
-  clear, current density at 0.930 of the technology LEF's DC limit with
-  signoff-11's currents, TM2.bR clear. No SDC limits clock-path slew, so
-  that check does not apply;
-- DRC (no counted marker) and LVS (26 of 26) on the sealed and filled GDS
-  of drive-eco-4 (signoff-13);
-- `make signoff` in one piece from a fresh checkout with an empty build
-  folder (make-signoff-1): every step passed, and the layout, netlist and
-  sign-off figures came out identical to drive-eco-4's and signoff-13's.
+  layout of closure-eco-2: utilization 59.67% (52.0% at placement),
+  keep-out clear, current density at 0.930 of the technology LEF's DC
+  limit with signoff-16's currents, TM2.bR clear. No SDC limits clock-path
+  slew, so that check does not apply;
+- SIGNOFF PASS in signoff-16, with DRC (no counted marker) and LVS (26 of
+  26) on the sealed and filled GDS of closure-eco-2;
+- the hand-off set (`make handoff`, doc/handoff.rst and the test note
+  doc/test.rst), written from the layout of signoff-16.
 
-Open (signoff/pending holds the sign-off item, the top layer):
-- a copy of the kit's antenna deck, made stricter than sign-off's so that
-  a diode or driver protects a gate only on the layers that already join
-  them, reads five nets at cumulative ratios of 200.00 to 200.54 against
-  200 (Ant.b) on the final GDS. Sign-off's antenna check and the router's
-  pass them. They are not repaired (runs/clean-1.rst);
-- setup margin at slow is thin (+0.021 ns): a box select register into
-  the first test stage through a nand3_1 that drives 47.7 fF, just under
-  the ECO's 0.05 pF bound for a buffer beside it;
-- the bank access registers of banks 0 and 2 stand about 520 um from
-  their SRAM pins, since only the bank data registers are fixed there;
-- the 66 signal ports stand on the bond pads' TopMetal2, which the locked
-  top layer (Metal5) counts;
-- mutant survivors: dispatch rotation (lane 0 first) and the prefetch
-  upgrade's timing. Both change only choices that the interface note leaves
-  free (which lane takes a group, the order of contending requests), and
-  neither changes a list or a counter, so no test at the ports can fix them.
+Open:
+- the per-bank table found design faults, listed in runs/bank-slack.rst:
+  with two lanes, bit 1 of the lane number is constant in each bank's
+  access, read and return registers (12 registers that serve no function),
+  and the slot, generation and demand fields that the crossbar and banks
+  carry are read by no lane (the flow removes their 60 registers, but the
+  RTL keeps them). The fix is an RTL change after the freeze and a rebuild
+  from synthesis, not yet made;
+- `make signoff` has not run in one piece from a fresh checkout since the
+  ECO stages changed, so it is not yet shown that it rebuilds the signed
+  layout, nor the sealed GDS byte for byte (the seal step alone gave the
+  same SHA-256 twice on one input);
+- the second ECO pass repeats procedures of the first: eco_procs.tcl
+  serves the second, while eco.tcl and eco_extract.tcl keep their own
+  copies until the first pass is next rerun;
+- the kit's antenna deck was not run on the new GDS; the 10% margin rests
+  on the router's model and on the 1.2% difference between the two that a
+  stricter copy of the deck showed on the layout before (runs/clean-1.rst);
+- comments in flow/scripts/scan.tcl and eco.tcl say that a lockup latch
+  holds its bit through the low phase of its clock; the latch is
+  transparent while its clock is low and holds through the high phase, as
+  the test note says. They are left until those stages next rerun;
+- no release has been made.
 
 ## Building and testing
 
@@ -138,12 +148,13 @@ netlist's chains, and closes with a line of passed and failed steps.
 |---|---|
 | `make bench` | sign-off function checks on the RTL |
 | `make place` | synthesis, floorplan, pad ring, power grid and global placement |
-| `make cts`, `make route`, `make eco`, `make sealed` | the flow to the tree, to the routed database, through the ECO stage, to the sealed and filled GDS |
+| `make cts`, `make route`, `make eco`, `make eco-timing`, `make sealed` | the flow to the tree, to the routed database, through the first and the second ECO pass, to the sealed and filled GDS |
 | `make port-report STAGE=4_cts CORNER=SLOW` | port timing of a saved stage with one corner loaded |
 | `make bank-slack` | per-bank request and return slack on the routed database |
 | `make views` | hand-off views: GDS, netlist, SPEF, LEF, Liberty per corner, SDC |
 | `make bonding` | pad list and bonding diagram from flow/pads.csv |
-| `make signoff` | the flow to the sealed GDS, `signoff run signoff/twe_chip.toml`, then the project's own checks (scripts/signoff.sh) |
+| `make signoff` | the flow to the sealed GDS, `signoff run signoff/twe_chip.toml`, then the project's own checks (scripts/signoff.sh); it fails unless the verdict is SIGNOFF PASS, and `SIGNOFF_ARGS=--release` applies the release bars |
+| `make handoff HANDOFF_RUN=NAME` | the hand-off set in handoff/ from the final layout and the output of sign-off run NAME (doc/handoff.rst) |
 | `make model` | reference-model self-test and the cycle model on the workload |
 | `make cases` | regenerates tests/cases from its generator |
 
@@ -158,4 +169,5 @@ to a cache folder.
 - doc/plan.rst: the specification, with floorplan and clocking
 - doc/interface.rst: ports, packets, frames, registers and resets
 - doc/design_review.rst: faults found in the plan and their fixes
+- doc/handoff.rst: the hand-off set, and doc/test.rst: the test note
 - runs/: the runs table and a record of each run that decided something
