@@ -4,7 +4,7 @@ BUILD ?= build
 CONFIG := signoff/twe_chip.toml
 THREADS ?= 8
 
-.PHONY: all ci bench mutants coverage early check-floorplan check-layout scan-shift scan-shift-placed bonding xcheck model cases signoff clean
+.PHONY: all ci bench mutants coverage early check-floorplan check-layout scan-shift scan-shift-placed bonding xcheck model cases signoff handoff clean
 
 all: place
 
@@ -60,8 +60,21 @@ bonding:
 
 # SIGN-OFF
 # The flow to the sealed GDS, the sign-off command and the project's own checks, from a clean checkout.
+# SIGNOFF_ARGS passes options to the command, for example SIGNOFF_ARGS=--release.
+SIGNOFF_ARGS ?=
 signoff:
-	bash scripts/signoff.sh
+	THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff.sh
+
+# HAND-OFF
+# The set that chip integration receives, from the final layout, the output of the sign-off run that judged it and
+# the committed constraints. HANDOFF_RUN names that run, for example HANDOFF_RUN=signoff-15. The LEF and Liberty
+# views come from make views, which takes about two minutes once the layout is current.
+SIGNOFF_OUT ?= $(BUILD)/signoff/twe_chip
+HANDOFF_DIR ?= handoff
+HANDOFF_RUN ?=
+handoff: views
+	python3 scripts/handoff.py --flow-work $(FLOW_WORK) --signoff-out $(SIGNOFF_OUT) --out $(HANDOFF_DIR) \
+	  --run "$(HANDOFF_RUN)" --layout-key $(KEY_SEALED) --threads $(THREADS)
 
 clean:
 	rm -rf $(BUILD)/*
