@@ -576,6 +576,9 @@ ECO              extraction, out_clk clock delay, capture branch, scan chain
                  buffers beside one-size gates, hold repair, overlaps,
                  names, placement and routing of what changed, antennas,
                  fill cells
+second ECO pass  extraction of the first pass, setup sizing, buffers
+                 beside one-size gates, hold repair, placement and routing
+                 of what changed, antennas, fill cells
 finish           extraction, GDS, then the seal ring and fill
 ================ ============================================================
 
@@ -664,9 +667,10 @@ made every slew miss and the first stage of every setup miss in signoff-6
 (a nand3_1 of the node select drove 174 fF in 1.92 ns). Each gets a
 sg13g2_buf_4 beside it, which takes the gate's whole net, so that the gate
 drives only a short net to the buffer. This is done for the gates that miss
-slew or capacitance, and for those that drive more than 0.05 pF from an
+slew or capacitance, and for those that drive more than 0.04 pF from an
 output with less than 0.3 ns of setup slack. The margin covers the
-rerouted nets. The slack is read at each gate's output rather than along
+rerouted nets. The load bound was 0.05 pF until the worst path of
+signoff-14 began with a nand3_1 at 47.7 fF. The slack is read at each gate's output rather than along
 the worst paths to each endpoint: a search of paths found the gates a few
 at a time, as each buffered path let the next one come up, and left one
 unbuffered gate on a path 7 ps short.
@@ -706,6 +710,16 @@ report itself. Every gate pin whose ratio on some layer is over 90% of its
 limit gets a diode placed beside it, and the diode's net is routed again,
 until the report shows no pin over 90%. On drive-eco-4's layout that was
 64 pins on 49 nets, each with a ratio between 180 and 200.
+
+The first pass times the nets that it creates without parasitics, since
+they are routed only at its end, and it reroutes about 1,900 nets around
+its changes. Its layout in signoff-15 missed setup by 0.106 ns through two
+one-size gates at 42 and 47 fF, where the pass had read +0.136 ns. A second
+pass therefore extracts the first pass's database in a session of its own
+and repeats the setup sizing and the buffers beside one-size gates, with
+the same bounds, on the nets as routed. Its session read that layout at
+-0.106 ns, as sign-off did, and left +0.139 ns after 7 buffers. It then
+routes what changed and keeps the antenna margin as the first pass does.
 
 The seal ring and fill are added to the GDS by flow/scripts/seal_fill.py:
 the kit's seal ring cell at the die edge, Activ and GatPoly fill in tiles
