@@ -158,3 +158,35 @@ Second review
        pair. The I/O pairs are spread among the outputs.
      - Pad list (flow/pads.csv) and the pad-side check of
        scripts/check_floorplan.py. Ground bounce itself is not simulated.
+
+Third review
+------------
+
+The bank return tag was reviewed after RTL freeze, when the per-bank slack
+table on the routed layout listed register inputs that no path reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - With two lanes the crossbar forms the lane number of each grant in
+       two bits, and bit 1 is always 0. The bank's access, read and return
+       registers keep it, so 12 registers hold a constant. The slot,
+       generation and demand flag of each read also pass through the
+       crossbar and the bank, while the lane takes them from its own grant
+       stages and never reads them back (60 registers that synthesis
+       keeps in the RTL and the flow then removes).
+     - minor
+     - The lane field is $clog2(LANES) bits wide in the crossbar, the
+       banks and the lanes. The bank returns only its valid bit, the lane
+       number, the stamp and the data. Grant matching, the dropping of
+       stale returns by generation and the bank latency are unchanged.
+     - Every bench run; equivalence of RTL and netlist at sign-off; the
+       per-bank table, which names every register input that holds a
+       constant.

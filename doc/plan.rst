@@ -125,7 +125,10 @@ prefetch (the current node plus one).
   the prefetch goes back to the pool. On a descent, a prefetch of the next
   node that still waits in the pool or a register becomes a demand where it
   sits.
-- Each return carries lane, slot, generation, demand flag and grant stamp.
+- A bank returns each read with its valid bit, the lane number (one bit
+  with two lanes, two with three) and the grant stamp. The slot,
+  generation and demand flag of the read come from the lane's own grant
+  stages below, so they do not travel through the crossbar and the bank.
   A return whose generation differs from its slot's is dropped. The
   generation flips whenever the next node is not the prefetched one (a
   skip elsewhere, or the end of the walk), so a cancelled prefetch is

@@ -36,9 +36,9 @@ KEY_PLACE := $(call stage_key,$(KEY_PLACE_GP),flow/scripts/region_groups.tcl flo
 KEY_CTS := $(call stage_key,$(KEY_PLACE),flow/settings/cts.mk flow/scripts/pre_cts.tcl \
 	flow/scripts/cts_repair.tcl flow/scripts/cts_tree.tcl)
 KEY_ROUTE := $(call stage_key,$(KEY_CTS),flow/settings/route.mk flow/scripts/route_layers.tcl)
-KEY_ECO := $(call stage_key,$(KEY_ROUTE),flow/settings/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco.tcl)
-KEY_ECO_TIMING := $(call stage_key,$(KEY_ECO),flow/scripts/eco_timing_extract.tcl flow/scripts/eco_procs.tcl \
-	flow/scripts/eco_timing.tcl)
+KEY_ECO := $(call stage_key,$(KEY_ROUTE),flow/settings/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco_procs.tcl \
+	flow/scripts/eco.tcl)
+KEY_ECO_TIMING := $(call stage_key,$(KEY_ECO),flow/scripts/eco_timing.tcl)
 KEY_FINISH := $(call stage_key,$(KEY_ECO_TIMING),flow/settings/finish.mk)
 KEY_SEALED := $(call stage_key,$(KEY_FINISH),flow/scripts/seal_fill.py)
 STAGE = flow/stage.sh
@@ -83,14 +83,14 @@ include flow/settings/eco.mk
 # its script names (flow/scripts/eco.tcl).
 eco: route
 	$(STAGE) eco $(KEY_ECO) $(FLOW_RESULTS)/5_5_eco.odb bash -c 'set -e; \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract; \
+	  ECO_EXTRACT_STEM=5_route $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco'
 
 # The second pass extracts the first pass's database and repairs setup on the nets as routed
 # (flow/scripts/eco_timing.tcl).
 eco-timing: eco
 	$(STAGE) eco_timing $(KEY_ECO_TIMING) $(FLOW_RESULTS)/5_6_eco.odb bash -c 'set -e; \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract; \
+	  ECO_EXTRACT_STEM=5_5_eco $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_6_eco'
 
 # The finish starts from the ECO's database in place of the flow's density fill, which this platform leaves out.

@@ -2,15 +2,14 @@
 module twe_bank_xbar
   import twe_pkg::*;
 #(
-  parameter int LANES = 3
+  parameter int LANES = 3,
+  localparam int LANE_BITS = $clog2(LANES)
 ) (
   input  logic                                      clk,
   input  logic                                      rst_n,
   input  logic [LANES-1:0][BANKS-1:0]               request_valid,
   input  logic [LANES-1:0][BANKS-1:0]               request_demand,
   input  logic [LANES-1:0][BANKS-1:0][ROW_BITS-1:0] request_row,
-  input  logic [LANES-1:0][BANKS-1:0][SLOT_BITS-1:0] request_slot,
-  input  logic [LANES-1:0][BANKS-1:0]               request_generation,
   output logic [LANES-1:0][BANKS-1:0]               grant,
   input  logic                                      node_write_valid,
   input  logic [ADDR_BITS-1:0]                      node_write_address,
@@ -21,10 +20,7 @@ module twe_bank_xbar
   output logic [BANKS-1:0]                          bank_write,
   output logic [BANKS-1:0][ROW_BITS-1:0]            bank_row,
   output logic [BANKS-1:0][NODE_BITS-1:0]           bank_write_data,
-  output logic [BANKS-1:0][1:0]                     bank_lane,
-  output logic [BANKS-1:0][SLOT_BITS-1:0]           bank_slot,
-  output logic [BANKS-1:0]                          bank_generation,
-  output logic [BANKS-1:0]                          bank_demand,
+  output logic [BANKS-1:0][LANE_BITS-1:0]           bank_lane,
   output logic [BANKS-1:0][STAMP_BITS-1:0]          bank_stamp
 );
 
@@ -181,17 +177,11 @@ module twe_bank_xbar
       bank_row[b] = write_bank[b] ? node_write_address[ADDR_BITS-1:2] : '0;
       bank_write_data[b] = node_write_data;
       bank_lane[b] = '0;
-      bank_slot[b] = '0;
-      bank_generation[b] = 1'b0;
-      bank_demand[b] = 1'b0;
       bank_stamp[b] = stamp_now;
       for (int l = 0; l < LANES; l++) begin
         bank_valid[b] = bank_valid[b] | grant[l][b];
         bank_row[b] = bank_row[b] | ({ROW_BITS{grant[l][b]}} & request_row[l][b]);
-        bank_lane[b] = bank_lane[b] | ({2{grant[l][b]}} & 2'(l));
-        bank_slot[b] = bank_slot[b] | ({SLOT_BITS{grant[l][b]}} & request_slot[l][b]);
-        bank_generation[b] = bank_generation[b] | (grant[l][b] & request_generation[l][b]);
-        bank_demand[b] = bank_demand[b] | (grant[l][b] & request_demand[l][b]);
+        bank_lane[b] = bank_lane[b] | ({LANE_BITS{grant[l][b]}} & LANE_BITS'(l));
       end
     end
   end

@@ -215,19 +215,16 @@ module twe_core
   assign lanes_idle = &lane_idle;
 
   // LANES
+  localparam int LANE_BITS = $clog2(LANES);
+
   logic [LANES-1:0][BANKS-1:0]                request_valid;
   logic [LANES-1:0][BANKS-1:0]                request_demand;
   logic [LANES-1:0][BANKS-1:0][ROW_BITS-1:0]  request_row;
-  logic [LANES-1:0][BANKS-1:0][SLOT_BITS-1:0] request_slot;
-  logic [LANES-1:0][BANKS-1:0]                request_generation;
   logic [LANES-1:0][BANKS-1:0]                grant;
   logic [STAMP_BITS-1:0]                      stamp_now;
 
   logic [BANKS-1:0]                  return_valid;
-  logic [BANKS-1:0][1:0]             return_lane;
-  logic [BANKS-1:0][SLOT_BITS-1:0]   return_slot;
-  logic [BANKS-1:0]                  return_generation;
-  logic [BANKS-1:0]                  return_demand;
+  logic [BANKS-1:0][LANE_BITS-1:0]   return_lane;
   logic [BANKS-1:0][STAMP_BITS-1:0]  return_stamp;
   logic [BANKS-1:0][NODE_BITS-1:0]   return_data;
 
@@ -247,7 +244,8 @@ module twe_core
     logic                  writer_ready;
 
     twe_lane #(
-      .LANE (lane)
+      .LANE      (lane),
+      .LANE_BITS (LANE_BITS)
     ) u_lane (
       .clk                (clk_core),
       .rst_n              (rst_walk_n),
@@ -263,15 +261,10 @@ module twe_core
       .request_valid      (request_valid[lane]),
       .request_demand     (request_demand[lane]),
       .request_row        (request_row[lane]),
-      .request_slot       (request_slot[lane]),
-      .request_generation (request_generation[lane]),
       .grant              (grant[lane]),
       .stamp_now          (stamp_now),
       .return_valid       (return_valid),
       .return_lane        (return_lane),
-      .return_slot        (return_slot),
-      .return_generation  (return_generation),
-      .return_demand      (return_demand),
       .return_stamp       (return_stamp),
       .return_data        (return_data),
       .start_event        (start_event),
@@ -323,10 +316,7 @@ module twe_core
   logic [BANKS-1:0]                  bank_write;
   logic [BANKS-1:0][ROW_BITS-1:0]    bank_row;
   logic [BANKS-1:0][NODE_BITS-1:0]   bank_write_data;
-  logic [BANKS-1:0][1:0]             bank_lane;
-  logic [BANKS-1:0][SLOT_BITS-1:0]   bank_slot;
-  logic [BANKS-1:0]                  bank_generation;
-  logic [BANKS-1:0]                  bank_demand;
+  logic [BANKS-1:0][LANE_BITS-1:0]   bank_lane;
   logic [BANKS-1:0][STAMP_BITS-1:0]  bank_stamp;
 
   twe_bank_xbar #(
@@ -337,8 +327,6 @@ module twe_core
     .request_valid      (request_valid),
     .request_demand     (request_demand),
     .request_row        (request_row),
-    .request_slot       (request_slot),
-    .request_generation (request_generation),
     .grant              (grant),
     .node_write_valid   (node_write_valid),
     .node_write_address (node_write_address),
@@ -350,14 +338,13 @@ module twe_core
     .bank_row           (bank_row),
     .bank_write_data    (bank_write_data),
     .bank_lane          (bank_lane),
-    .bank_slot          (bank_slot),
-    .bank_generation    (bank_generation),
-    .bank_demand        (bank_demand),
     .bank_stamp         (bank_stamp)
   );
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    twe_node_bank u_bank (
+    twe_node_bank #(
+      .LANE_BITS (LANE_BITS)
+    ) u_bank (
       .clk                (clk_core),
       .rst_n              (rst_walk_n),
       .request_valid      (bank_valid[bank]),
@@ -365,15 +352,9 @@ module twe_core
       .request_row        (bank_row[bank]),
       .request_write_data (bank_write_data[bank]),
       .request_lane       (bank_lane[bank]),
-      .request_slot       (bank_slot[bank]),
-      .request_generation (bank_generation[bank]),
-      .request_demand     (bank_demand[bank]),
       .request_stamp      (bank_stamp[bank]),
       .return_valid       (return_valid[bank]),
       .return_lane        (return_lane[bank]),
-      .return_slot        (return_slot[bank]),
-      .return_generation  (return_generation[bank]),
-      .return_demand      (return_demand[bank]),
       .return_stamp       (return_stamp[bank]),
       .return_data        (return_data[bank])
     );

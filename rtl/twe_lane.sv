@@ -2,7 +2,8 @@
 module twe_lane
   import twe_pkg::*;
 #(
-  parameter int LANE = 0
+  parameter int LANE = 0,
+  parameter int LANE_BITS = 1
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -18,15 +19,10 @@ module twe_lane
   output logic [BANKS-1:0]                 request_valid,
   output logic [BANKS-1:0]                 request_demand,
   output logic [BANKS-1:0][ROW_BITS-1:0]   request_row,
-  output logic [BANKS-1:0][SLOT_BITS-1:0]  request_slot,
-  output logic [BANKS-1:0]                 request_generation,
   input  logic [BANKS-1:0]                 grant,
   input  logic [STAMP_BITS-1:0]            stamp_now,
   input  logic [BANKS-1:0]                 return_valid,
-  input  logic [BANKS-1:0][1:0]            return_lane,
-  input  logic [BANKS-1:0][SLOT_BITS-1:0]  return_slot,
-  input  logic [BANKS-1:0]                 return_generation,
-  input  logic [BANKS-1:0]                 return_demand,
+  input  logic [BANKS-1:0][LANE_BITS-1:0] return_lane,
   input  logic [BANKS-1:0][STAMP_BITS-1:0] return_stamp,
   input  logic [BANKS-1:0][NODE_BITS-1:0]  return_data,
   output logic                             start_event,
@@ -184,10 +180,12 @@ module twe_lane
 
   // GRANT PIPELINE
   // A grant gives its data four edges later, so the lane follows its own grants and knows the
-  // slot and bank of a return a cycle before the data. The slot, generation and demand flag that
-  // travel with the return are the same bits, so only its valid and lane are used here.
+  // slot, generation and bank of a return a cycle before the data. The bank returns only its
+  // valid bit, lane number, stamp and data.
   localparam int RETURN_COPIES = 8;    // each copy selects 16 data bits
 
+  logic [BANKS-1:0][SLOT_BITS-1:0] request_slot;
+  logic [BANKS-1:0]                request_generation;
   logic [BANKS-1:0]     taken;
   logic                 granted;
   logic [BANKS-1:0]     granted_bank;
@@ -319,7 +317,7 @@ module twe_lane
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      returning[b] = return_valid[b] && return_lane[b] == 2'(LANE);
+      returning[b] = return_valid[b] && return_lane[b] == LANE_BITS'(LANE);
     end
   end
 

@@ -1,23 +1,19 @@
 // Node bank: request register, two single-port macros and the data register.
 module twe_node_bank
   import twe_pkg::*;
-(
+#(
+  parameter int LANE_BITS = 1
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  request_valid,
   input  logic                  request_write,
   input  logic [ROW_BITS-1:0]   request_row,
   input  logic [NODE_BITS-1:0]  request_write_data,
-  input  logic [1:0]            request_lane,
-  input  logic [SLOT_BITS-1:0]  request_slot,
-  input  logic                  request_generation,
-  input  logic                  request_demand,
+  input  logic [LANE_BITS-1:0]  request_lane,
   input  logic [STAMP_BITS-1:0] request_stamp,
   output logic                  return_valid,
-  output logic [1:0]            return_lane,
-  output logic [SLOT_BITS-1:0]  return_slot,
-  output logic                  return_generation,
-  output logic                  return_demand,
+  output logic [LANE_BITS-1:0]  return_lane,
   output logic [STAMP_BITS-1:0] return_stamp,
   output logic [NODE_BITS-1:0]  return_data
 );
@@ -27,10 +23,7 @@ module twe_node_bank
   logic                  access_write;
   logic [ROW_BITS-1:0]   access_row;
   logic [NODE_BITS-1:0]  access_data;
-  logic [1:0]            access_lane;
-  logic [SLOT_BITS-1:0]  access_slot;
-  logic                  access_generation;
-  logic                  access_demand;
+  logic [LANE_BITS-1:0]  access_lane;
   logic [STAMP_BITS-1:0] access_stamp;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -40,9 +33,6 @@ module twe_node_bank
       access_row <= '0;
       access_data <= '0;
       access_lane <= '0;
-      access_slot <= '0;
-      access_generation <= 1'b0;
-      access_demand <= 1'b0;
       access_stamp <= '0;
     end else begin
       access_valid <= request_valid;
@@ -50,9 +40,6 @@ module twe_node_bank
       access_row <= request_row;
       access_data <= request_write_data;
       access_lane <= request_lane;
-      access_slot <= request_slot;
-      access_generation <= request_generation;
-      access_demand <= request_demand;
       access_stamp <= request_stamp;
     end
   end
@@ -80,26 +67,17 @@ module twe_node_bank
 
   // E2 TAG
   logic                  read_valid;
-  logic [1:0]            read_lane;
-  logic [SLOT_BITS-1:0]  read_slot;
-  logic                  read_generation;
-  logic                  read_demand;
+  logic [LANE_BITS-1:0]  read_lane;
   logic [STAMP_BITS-1:0] read_stamp;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_lane <= '0;
-      read_slot <= '0;
-      read_generation <= 1'b0;
-      read_demand <= 1'b0;
       read_stamp <= '0;
     end else begin
       read_valid <= access_valid & ~access_write;
       read_lane <= access_lane;
-      read_slot <= access_slot;
-      read_generation <= access_generation;
-      read_demand <= access_demand;
       read_stamp <= access_stamp;
     end
   end
@@ -111,17 +89,11 @@ module twe_node_bank
     if (!rst_n) begin
       return_valid <= 1'b0;
       return_lane <= '0;
-      return_slot <= '0;
-      return_generation <= 1'b0;
-      return_demand <= 1'b0;
       return_stamp <= '0;
       return_data <= '0;
     end else begin
       return_valid <= read_valid;
       return_lane <= read_lane;
-      return_slot <= read_slot;
-      return_generation <= read_generation;
-      return_demand <= read_demand;
       return_stamp <= read_stamp;
       return_data <= macro_data;
     end

@@ -4,6 +4,7 @@
 # 5_5_eco.odb. The settings are in flow/settings/eco.mk. Extraction runs in a session of its own because it drops
 # the router's patches from the database it runs on.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_procs.tcl]
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
@@ -19,10 +20,6 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The cells as routed: master, origin and placement status.
-proc eco_cell_state {inst} {
-  list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]
-}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [eco_cell_state $inst]
@@ -138,7 +135,7 @@ foreach inst [$block getInsts] {
 # so a chain that ends on a link flop puts its scan_out register outside the port skew of the other scan port
 # registers. In such a chain the core flop nearest to the scan output's first buffer is taken out of the chain's
 # core part and put at its end, behind a second lockup latch on the last link flop's clock. The chain keeps its
-# length, and the latch holds the link flop's bit through the low phase of the link clock.
+# length, and the latch holds the link flop's bit through the high phase of the link clock.
 set link_registers [dict create]
 foreach cell [all_registers -clock clk_link] {
   dict set link_registers [sta::sta_to_db_inst $cell] 1
@@ -320,24 +317,6 @@ proc eco_violating_drivers {} {
   return [dict values $drivers]
 }
 
-# The largest size of the same cell up to 8, for example sg13g2_buf_1 to sg13g2_buf_8.
-proc eco_larger_master {master} {
-  if {![regexp {^(sg13g2_[a-z0-9]+_)([0-9]+)$} [$master getName] -> family size]} {
-    return ""
-  }
-  set best ""
-  foreach lib [[ord::get_db] getLibs] {
-    foreach candidate [$lib getMasters] {
-      if {[regexp "^${family}(\[0-9\]+)\$" [$candidate getName] -> candidate_size]
-          && $candidate_size > $size && $candidate_size <= 8} {
-        set best $candidate
-        set size $candidate_size
-      }
-    }
-  }
-  return $best
-}
-
 # The nets around every changed cell are routed again and can come back longer: in signoff-6 two drivers that
 # this stage had passed were 2% and 4% over their capacitance limit. Slew and capacitance are therefore judged
 # on the margin copy of the slow corner's parasitics (eco_extract.tcl). A driver that has no larger size is
@@ -401,10 +380,6 @@ set_max_delay -ignore_clock_latency 7.3 -from $reset_registers
 # after this repair and the extracted layout -0.388 ns. The parasitics are read again after each pass, and the
 # repair runs again while the total negative slack improves.
 
-# The timer's own commands give seconds.
-proc eco_slack_ns {command min_max} {
-  expr {[sta::$command $min_max] * 1e9}
-}
 set setup_tns [eco_slack_ns total_negative_slack_cmd max]
 set setup_pass 0
 while {$setup_tns < 0 && $setup_pass < $::env(ECO_SETUP_PASSES)} {
@@ -441,61 +416,9 @@ set slack_limit $::env(ECO_DRIVER_BUFFER_SLACK)
 # path search found 130 gates in four rounds, and signoff-9 read -0.007 ns through a nand3_1 of 86 fF that it
 # had not reached, while the same gate's output read -0.413 ns on wire-route's parasitics. In drive-eco-4 the
 # output slack found 208 gates in one round, that one among them.
-proc eco_weak_drivers {slack_limit load_limit scene} {
-  set drivers [dict create]
-  set kinds [dict create]
-  foreach pin [get_pins -hierarchical -filter "direction == output" *] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {![dict exists $kinds $name]} {
-      dict set kinds $name [expr {!([$master isBlock] || [$master isPad] || [eco_larger_master $master] ne ""
-        || [regexp {^sg13g2_(buf_|inv_|s?df|dll|dlh|s?lgcp|sighold|tie)} $name])}]
-    }
-    if {![dict get $kinds $name] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set slack [get_property $pin slack_max]
-    if {![string is double -strict $slack] || $slack >= $slack_limit} {
-      continue
-    }
-    if {[sta::Net_capacitance [sta::Pin_net $pin] $scene max] > $load_limit} {
-      dict set drivers [$inst getName] $inst
-    }
-  }
-  return $drivers
-}
-
 set buffer_master [$db findMaster $::env(ECO_DRIVER_BUFFER)]
 if {$buffer_master eq "NULL"} {
   utl::error FLW 86 "No cell $::env(ECO_DRIVER_BUFFER)."
-}
-proc eco_buffer_driver {inst master name} {
-  set block [ord::get_db_block]
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      set output $iterm
-    }
-  }
-  if {$output eq ""} {
-    return 0
-  }
-  set net [$output getNet]
-  set buffer [odb::dbInst_create $block $master $name]
-  set gate_net [odb::dbNet_create $block ${name}_in]
-  $output disconnect
-  $output connect $gate_net
-  [$buffer findITerm A] connect $gate_net
-  [$buffer findITerm X] connect $net
-  lassign [$inst getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return 1
 }
 
 # Each buffer changes the slack at the gates around it, so the search runs again until it finds no new gate. A
@@ -575,45 +498,14 @@ puts "ECO: [llength $freed] fixed cells freed from overlaps: $freed"
 # PLACEMENT OF WHAT CHANGED
 # Cells that were not touched are locked, so that legalisation moves only new and resized cells and those freed
 # above.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend changed $inst
-    continue
-  }
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $freed} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+set changed [eco_place_changed $before $freed]
 puts "ECO: [llength $changed] new or changed cells"
 
 # ROUTING OF WHAT CHANGED
 # The nets of new, resized or moved cells lose their wires and are routed again, globally and then in detail.
 set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [eco_cell_state $inst]}]
-  if {!$moved} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set nets [$net getName] $net
-    }
-  }
+foreach net [eco_changed_nets $before] {
+  dict set nets [$net getName] $net
 }
 
 # ROUTER MARKERS
@@ -649,19 +541,7 @@ while {[gets $stream line] >= 0} {
 close $stream
 puts "ECO: $markers router markers"
 
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $nets] nets to route again"
-global_route -end_incremental -allow_congestion
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
+set route_args [eco_route_nets [dict values $nets] 5_5_eco_drc.rpt]
 
 # ANTENNA MARGIN
 # The router's check passes a gate up to a cumulative ratio of 200 on each metal, and its repair applies a ratio
@@ -670,156 +550,15 @@ detailed_route {*}$route_args
 # verbose report is therefore read here, and every gate pin whose ratio on some layer lies within
 # ECO_ANTENNA_MARGIN percent of its limit gets a diode beside it. Each round routes the nets of its new diodes
 # again, and the rounds end when the report finds no pin within the margin.
-proc eco_antenna_margin_pins {report margin} {
-  set pins [dict create]
-  set stream [open $report]
-  set net ""
-  set pin ""
-  set layer ""
-  set ratio ""
-  set number 0
-  while {[gets $stream line] >= 0} {
-    incr number
-    set line [string trim $line]
-    switch -glob -- $line {
-      "" {
-      }
-      "Required ratio: *" {
-        set required [lindex $line 2]
-        if {$ratio eq "" || ![string is double -strict $required]} {
-          error "antenna report $report line $number not understood: $line"
-        }
-        if {$required > 0 && $ratio > $required * (1.0 - $margin / 100.0)} {
-          set share [expr {$ratio / $required}]
-          if {![dict exists $pins $pin] || $share > [lindex [dict get $pins $pin] 1]} {
-            dict set pins $pin [list $net $share $layer]
-          }
-        }
-        set ratio ""
-      }
-      "Partial area ratio: *" - "Cumulative area ratio: *" - "Partial side area ratio: *" -
-      "Cumulative side area ratio: *" {
-        set ratio [lindex $line end]
-        if {![string is double -strict $ratio]} {
-          error "antenna report $report line $number not understood: $line"
-        }
-      }
-      "Layer: *" {
-        set layer [lindex $line 1]
-      }
-      "Pin: *" {
-        set pin [lindex [split [regsub -all { +} $line " "] " "] 1]
-      }
-      "Net: *" {
-        set net [string range $line 5 end]
-      }
-      default {
-        error "antenna report $report line $number not understood: $line"
-      }
-    }
-  }
-  close $stream
-  if {$number == 0} {
-    error "antenna report $report is empty"
-  }
-  return $pins
-}
-
-proc eco_find_iterm {name} {
-  set block [ord::get_db_block]
-  set slash [string last / $name]
-  set inst_name [string range $name 0 [expr {$slash - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "antenna report names pin $name, whose cell the database does not hold"
-  }
-  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL"} {
-    error "antenna report names pin $name, which the database does not hold"
-  }
-  return $iterm
-}
-
-set diode_master [$db findMaster $::env(ECO_ANTENNA_DIODE)]
-if {$diode_master eq "NULL"} {
-  utl::error FLW 87 "No cell $::env(ECO_ANTENNA_DIODE)."
-}
 set ratio_report $::env(REPORTS_DIR)/5_5_eco_antenna_ratios.rpt
-set margin_diodes 0
-for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-  check_antennas -verbose -report_file $ratio_report
-  set margin_pins [eco_antenna_margin_pins $ratio_report $::env(ECO_ANTENNA_MARGIN)]
-  puts "ECO: antenna margin round $round, [dict size $margin_pins] pins within $::env(ECO_ANTENNA_MARGIN)% of\
-    their limit"
-  if {![dict size $margin_pins]} {
-    break
-  }
-  global_route -start_incremental
-  set new_diodes {}
-  set diode_nets [dict create]
-  dict for {name info} $margin_pins {
-    lassign $info net_name share layer
-    set iterm [eco_find_iterm $name]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      error "antenna report names pin $name, which has no net"
-    }
-    set diode [odb::dbInst_create $block $diode_master eco_antenna_$margin_diodes]
-    [$diode findITerm A] connect $net
-    set box [$iterm getBBox]
-    $diode setLocation [$box xMin] [$box yMin]
-    $diode setPlacementStatus PLACED
-    lappend new_diodes $diode
-    dict set diode_nets [$net getName] $net
-    incr margin_diodes
-    puts [format "ECO: diode beside %s, %.3f of its limit on %s" $name $share $layer]
-  }
-
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_diodes} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-
-  foreach net [dict values $diode_nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -allow_congestion
-  detailed_route {*}$route_args
-}
+set margin_diodes [eco_antenna_margin_rounds eco_antenna $ratio_report $::env(ECO_ANTENNA_MARGIN) \
+  $::env(ECO_ANTENNA_ROUNDS) $route_args]
 puts "ECO: $margin_diodes diodes for the antenna margin"
 
 # ANTENNAS
 # The rerouted nets come back with new antenna misses (68 nets in the first run of this stage), so diodes are
 # added and routed in the same rounds as at detailed routing, before the fill cells take the room.
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr antenna_rounds
-}
-puts "ECO: $antenna_rounds antenna rounds"
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
-check_antennas -verbose -report_file $ratio_report
-set margin_pins [eco_antenna_margin_pins $ratio_report $::env(ECO_ANTENNA_MARGIN)]
-puts "ECO: [dict size $margin_pins] pins within $::env(ECO_ANTENNA_MARGIN)% of their antenna limit in the end"
+eco_repair_and_fill 5_5_eco $ratio_report $route_args
 
 puts "ECO: after the changes, estimated on the rerouted nets"
 report_worst_slack -max -digits 3

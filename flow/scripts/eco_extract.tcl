@@ -1,11 +1,13 @@
-# PARASITICS OF THE ROUTED DATABASE
-# Extracts 5_route.odb with the platform's rules and writes 5_route.spef for the ECO. The database is not written:
-# extraction drops the router's patches from the database it runs on.
+# PARASITICS OF AN ECO PASS
+# Extracts ECO_EXTRACT_STEM.odb (5_route for the first pass, 5_5_eco for the second) with the platform's rules and
+# writes its SPEF beside it. The database is not written: extraction drops the router's patches from the database
+# it runs on.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set stem $::env(ECO_EXTRACT_STEM)
+load_design $stem.odb $stem.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route.spef
+write_spef $::env(RESULTS_DIR)/$stem.spef
 
 # CORNER PARASITICS
 # The rules give nominal wires. The slow corner is timed at maximum RC and the fast one at minimum RC, with 12%
@@ -29,9 +31,9 @@ proc write_corner_spef {source target scale} {
   close $input
   close $output
 }
-write_corner_spef $::env(RESULTS_DIR)/5_route.spef $::env(RESULTS_DIR)/5_route_slow.spef 1.12
-write_corner_spef $::env(RESULTS_DIR)/5_route.spef $::env(RESULTS_DIR)/5_route_fast.spef 0.88
+write_corner_spef $::env(RESULTS_DIR)/$stem.spef $::env(RESULTS_DIR)/${stem}_slow.spef 1.12
+write_corner_spef $::env(RESULTS_DIR)/$stem.spef $::env(RESULTS_DIR)/${stem}_fast.spef 0.88
 
-# The ECO judges slew and capacitance at the slow corner with 10% more wire capacitance, since the nets that it
-# routes again can come back longer.
-write_corner_spef $::env(RESULTS_DIR)/5_route.spef $::env(RESULTS_DIR)/5_route_margin.spef 1.232
+# The first pass judges slew and capacitance at the slow corner with 10% more wire capacitance, since the nets
+# that it routes again can come back longer.
+write_corner_spef $::env(RESULTS_DIR)/$stem.spef $::env(RESULTS_DIR)/${stem}_margin.spef 1.232

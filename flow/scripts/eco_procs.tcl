@@ -159,8 +159,9 @@ proc eco_find_iterm {name} {
 }
 
 # PLACEMENT OF WHAT CHANGED
-# Every cell that was placed before stays where it is, so that legalisation moves only new and resized cells.
-proc eco_place_changed {before} {
+# Every cell that was placed before stays where it is, apart from those in freed, so that legalisation moves only
+# new and resized cells and the freed ones. Returns the new and resized cells.
+proc eco_place_changed {before {freed {}}} {
   set block [ord::get_db_block]
   set changed {}
   set locked {}
@@ -168,7 +169,7 @@ proc eco_place_changed {before} {
     set name [$inst getName]
     if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
       lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && $name ni $freed} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -198,6 +199,25 @@ proc eco_changed_nets {before} {
     }
   }
   return [dict values $nets]
+}
+
+# The nets lose their wires and are routed again, globally and then in detail. Returns the detailed router's
+# options, which the antenna rounds reuse.
+proc eco_route_nets {nets drc_report} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [llength $nets] nets to route again"
+  global_route -end_incremental -allow_congestion
+  set route_args [list -output_drc $::env(REPORTS_DIR)/$drc_report -verbose 1]
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  detailed_route {*}$route_args
+  return $route_args
 }
 
 # Rounds of diodes beside the pins within the margin, each followed by routing of the diodes' nets, until the
@@ -260,4 +280,24 @@ proc eco_antenna_margin_rounds {prefix report margin rounds route_args} {
     detailed_route {*}$route_args
   }
   return $diodes
+}
+
+# Diodes for the antenna misses of the rerouted nets, in the rounds of detailed routing, then fill and the
+# final antenna reports.
+proc eco_repair_and_fill {stem ratio_report route_args} {
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  puts "ECO: $rounds antenna rounds"
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+  check_antennas -verbose -report_file $ratio_report
+  set pins [eco_antenna_margin_pins $ratio_report $::env(ECO_ANTENNA_MARGIN)]
+  puts "ECO: [dict size $pins] pins within $::env(ECO_ANTENNA_MARGIN)% of their antenna limit in the end"
 }

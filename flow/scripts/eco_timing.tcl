@@ -89,41 +89,14 @@ report_worst_slack -min -digits 3
 # PLACEMENT AND ROUTING OF WHAT CHANGED
 set changed [eco_place_changed $before]
 puts "ECO: [llength $changed] new or changed cells"
-set nets [eco_changed_nets $before]
-foreach net $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [llength $nets] nets to route again"
-global_route -end_incremental -allow_congestion
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_6_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
+set route_args [eco_route_nets [eco_changed_nets $before] 5_6_eco_drc.rpt]
 
 # ANTENNAS
 set ratio_report $::env(REPORTS_DIR)/5_6_eco_antenna_ratios.rpt
 set diodes [eco_antenna_margin_rounds eco2_antenna $ratio_report $::env(ECO_ANTENNA_MARGIN) \
   $::env(ECO_ANTENNA_ROUNDS) $route_args]
 puts "ECO: $diodes diodes for the antenna margin"
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr antenna_rounds
-}
-puts "ECO: $antenna_rounds antenna rounds"
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-check_antennas -report_file $::env(REPORTS_DIR)/5_6_eco_antennas.log
-check_antennas -verbose -report_file $ratio_report
-set margin_pins [eco_antenna_margin_pins $ratio_report $::env(ECO_ANTENNA_MARGIN)]
-puts "ECO: [dict size $margin_pins] pins within $::env(ECO_ANTENNA_MARGIN)% of their antenna limit in the end"
+eco_repair_and_fill 5_6_eco $ratio_report $route_args
 
 puts "ECO: second pass after the changes, estimated on the rerouted nets"
 report_worst_slack -max -digits 3

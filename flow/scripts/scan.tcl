@@ -78,7 +78,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set launch ""
   foreach inst $members {
     # Lockup latch where the chain changes clock tree: it holds the last bit of the launching tree through the
-    # low phase of its clock.
+    # high phase of its clock.
     if {$launch ne "" && [dict exists $link_flops $launch] != [dict exists $link_flops $inst]} {
       lassign [$inst getLocation] x y
       set name scan_lockup_[incr lockups]

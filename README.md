@@ -111,27 +111,19 @@ Closed:
   doc/test.rst), written from the layout of signoff-16.
 
 Open:
-- the per-bank table found design faults, listed in runs/bank-slack.rst:
-  with two lanes, bit 1 of the lane number is constant in each bank's
-  access, read and return registers (12 registers that serve no function),
-  and the slot, generation and demand fields that the crossbar and banks
-  carry are read by no lane (the flow removes their 60 registers, but the
-  RTL keeps them). The fix is an RTL change after the freeze and a rebuild
-  from synthesis, not yet made;
+- the per-bank table found design faults (runs/bank-slack.rst): with two
+  lanes, bit 1 of the lane number was constant in each bank's access, read
+  and return registers, and the slot, generation and demand fields that
+  the crossbar and banks carried were read by no lane. The RTL now sizes
+  the lane field from LANES and drops those fields (design review, third
+  review). The figures above come from the layout before that change; the
+  rebuild from synthesis and its sign-off are the next runs;
 - `make signoff` has not run in one piece from a fresh checkout since the
-  ECO stages changed, so it is not yet shown that it rebuilds the signed
-  layout, nor the sealed GDS byte for byte (the seal step alone gave the
-  same SHA-256 twice on one input);
-- the second ECO pass repeats procedures of the first: eco_procs.tcl
-  serves the second, while eco.tcl and eco_extract.tcl keep their own
-  copies until the first pass is next rerun;
+  ECO stages changed, so it is not yet shown that it rebuilds a layout byte
+  for byte (the seal step alone gave the same SHA-256 twice on one input);
 - the kit's antenna deck was not run on the new GDS; the 10% margin rests
   on the router's model and on the 1.2% difference between the two that a
   stricter copy of the deck showed on the layout before (runs/clean-1.rst);
-- comments in flow/scripts/scan.tcl and eco.tcl say that a lockup latch
-  holds its bit through the low phase of its clock; the latch is
-  transparent while its clock is low and holds through the high phase, as
-  the test note says. They are left until those stages next rerun;
 - no release has been made.
 
 ## Building and testing
