@@ -94,8 +94,9 @@ First review
        the stale word as its root.
      - serious
      - Node writes are a crossbar requester. A lane is idle only with no
-       read in flight. Every read carries lane, slot and a generation bit,
-       and stale words are dropped.
+       read in flight. Every read has a slot and a generation bit, which
+       the lane keeps in its own grant stages (row 16), and stale words
+       are dropped.
      - ``test=edges`` (tree reload right after the last walk, new group
        into a slot with a read in flight).
    * - 10
@@ -189,4 +190,8 @@ table on the routed layout listed register inputs that no path reached.
        stale returns by generation and the bank latency are unchanged.
      - Every bench run; equivalence of RTL and netlist at sign-off; the
        per-bank table, which names every register input that holds a
-       constant.
+       constant. A sequential equivalence check of twe_core before and
+       after the change (yosys equiv_induct, with stand-in models of the
+       macros and clock cells) proved all 30,109 points at LANES = 2 and
+       did not finish at LANES = 3. It is not one of the project's
+       scripts.

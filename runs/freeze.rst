@@ -22,3 +22,17 @@ At the freeze the checks on the RTL stand as follows (landing checks of
 commit 0a2733e): the eleven bench runs pass, coverage passes its bar of 90%
 of lines and branches, and 26 of 30 mutants (18 of 20 in control logic) are
 caught. The survivors are listed in the README.
+
+Changes after the freeze
+------------------------
+
+========= ===================================================================
+Commit    Change and reason
+========= ===================================================================
+aff7474   The bank return tag is sized from LANES, and the slot, generation
+          and demand fields that no lane read are removed from the crossbar
+          and the banks. The reason is the per-bank slack table of
+          signoff-16 (runs/bank-slack.rst), which found bit 1 of the lane
+          number constant in 12 bank registers. Design review row 16. The
+          outline is unchanged.
+========= ===================================================================

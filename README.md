@@ -124,6 +124,10 @@ Open:
 - the kit's antenna deck was not run on the new GDS; the 10% margin rests
   on the router's model and on the 1.2% difference between the two that a
   stricter copy of the deck showed on the layout before (runs/clean-1.rst);
+- twe_lane and twe_node_bank take LANE_BITS as a parameter with a
+  default of 1, and nothing checks that LANE fits it. twe_core passes
+  $clog2(LANES), so the chip is right, but a lane instantiated alone with
+  LANE = 2 and the default would count lane 0's returns;
 - no release has been made.
 
 ## Building and testing
