@@ -7,7 +7,7 @@ that go with it, the pad and bonding tables, the scan chains, and the tables
 of the sign-off run that judged the layout. One command writes it into
 ``handoff/``::
 
-    make handoff HANDOFF_RUN=signoff-15
+    make handoff HANDOFF_RUN=signoff-17
 
 Files
 -----
@@ -53,8 +53,10 @@ Netlists, GDS, SPEF, DEF, LEF and Liberty are never committed, so
 ``.gitignore`` keeps the compressed files and the views out of git. The
 manifest, the pad and bonding tables, the scan chains, the slack and
 figures tables and the copies of the constraints are small text files and
-are committed. The GDS rebuilds byte for byte from a clean checkout, so the
-SHA-256 of its content in the manifest identifies it.
+are committed. The sealed GDS is written without time stamps, and the
+SHA-256 of its content in the manifest identifies it. Whether a clean
+checkout rebuilds it byte for byte is shown only by comparing two clean
+runs at the same thread count (runs/rebuild-1.rst).
 
 Where the files come from
 -------------------------
