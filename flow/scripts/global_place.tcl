@@ -29,11 +29,32 @@ if {[llength $channels] != 4} {
   utl::error FLW 54 "Found [llength $channels] bank channels, expected 4."
 }
 
+# KEEP-OUT MARGIN
+# Global placement lets a cell overlap a blockage's edge by part of its width: after the lane tag change a lane 1
+# writer flop lay 1.45 um inside the keep-out, which detailed placement would move but the landing checks read
+# here. A hard blockage KEEP_OUT_PLACE_MARGIN wider on the keep-out's west and south sides holds the cells back
+# during this step only.
+set core [$block getCoreArea]
+set keep_out ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMin] < [$core xMax] && [$box xMax] >= [$core xMax]
+      && [$box yMin] < [$core yMax] && [$box yMax] >= [$core yMax]} {
+    set keep_out $box
+  }
+}
+if {$keep_out eq ""} {
+  utl::error FLW 55 "No hard blockage covers the north-east corner of the core."
+}
+set margin [ord::microns_to_dbu $::env(KEEP_OUT_PLACE_MARGIN)]
+set keep_out_margin [odb::dbBlockage_create $block [expr {[$keep_out xMin] - $margin}] \
+  [expr {[$keep_out yMin] - $margin}] [$keep_out xMax] [$keep_out yMax]]
+
 set_dont_use $::env(DONT_USE_CELLS)
 log_cmd global_placement -density [place_density_with_lb_addon] -routability_driven -skip_initial_place \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -min_phi_coef $::env(MIN_PLACE_STEP_COEF) -max_phi_coef $::env(MAX_PLACE_STEP_COEF)
-foreach channel $channels {
+foreach channel [list {*}$channels $keep_out_margin] {
   odb::dbBlockage_destroy $channel
 }
 log_cmd estimate_parasitics -placement

@@ -9,6 +9,8 @@ export PLACE_DENSITY = 0.60
 # Partial blockage on each bank channel during global placement, in percent. A bank's cells take about 37% of its
 # channel's rows.
 export BANK_CHANNEL_DENSITY = 40
+# Hard blockage beside the keep-out during global placement, in um: more than the widest scan flop (16.8 um).
+export KEEP_OUT_PLACE_MARGIN = 20
 # Timing-driven placement aborts on this design inside its rebuffering (an OpenSTA assertion in findRequireds),
 # so global placement is driven by wire length and timing repair follows after it.
 export GPL_TIMING_DRIVEN = 0
