@@ -280,7 +280,11 @@ floorplan check holds. The outline is fixed at RTL freeze.
 The keep-out is the 350 um square from (2,280, 2,280) to (2,630, 2,630). It
 carries a hard placement blockage and routing obstructions on Metal1 to
 Metal5, so no signal wire crosses it. The last 350 um of the north and east
-pad rows face it and hold supply pads only.
+pad rows face it and hold supply pads only. During global placement a
+second hard blockage, 20 um wider on the keep-out's west and south sides,
+holds the cells back, since global placement lets a cell overlap a
+blockage's edge by part of its width (a lane 1 writer flop once lay
+1.45 um inside). Detailed placement sees only the keep-out itself.
 
 Pads
 ~~~~
