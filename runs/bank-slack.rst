@@ -145,3 +145,11 @@ layout and stopped at bank 0:
 The script does not time the tag registers from E2 to E3 (read_* into
 return_*), hold, or the fast corner. The run takes about a minute on this
 layout.
+
+After the lane tag change
+-------------------------
+
+On the final layout of rebuild-1 with signoff-17's slow parasitics the
+table is positive in every column, every listed endpoint is reached, and
+no register input holds a constant (runs/rebuild-1.rst). The SRAM input
+column lists 158 endpoints per bank, since read_lane is one bit wide.

@@ -57,3 +57,5 @@ closure-eco,ECO first pass with the 10% antenna margin (14 threads) to the seale
 signoff-15,sign-off (14 jobs; stopped after the slack check) on closure-eco,-0.106,-0.302,,,,0,,not finished: stopped once slack had failed,,,"setup -0.106 ns at slow, 3 endpoints, through an a221oi_1 and a nand3_1 of lane 0's slot select at 47.2 and 42.1 fF; the first ECO pass had read +0.136 ns without parasitics on its new nets; every check before slack passed"
 closure-eco-2,second ECO pass on the extracted first pass (14 threads) to the sealed GDS,0.081,0,0.050,,,0,,0 router markers; 0 antenna violations; 0 pins within 10%,73379,1.403,"commit c948ffa: setup sizing and 7 driver buffers on parasitics extracted from closure-eco; session -0.106 ns before and +0.139 ns after; 20 changed cells, 42 nets rerouted; 19 min"
 signoff-16,sign-off (full run; 14 jobs; --record) on closure-eco-2,0.081,0,0.050,,,0,,LVS 26 of 26; DRC: no counted marker; all decks finished (7170 s); SIGNOFF PASS,73379,1.403,"first SIGNOFF PASS (commit 658c1aa): 29 passed; setup +0.081 ns slow (core clock +0.138); hold +0.050 fast; shift setup +0.433; mutants 30 of 30; power 170.7 mW; IR 0.90% 0.70%; no wire on TopMetal1 or TopMetal2 (runs/closure-1.rst)"
+rebuild-1,make signoff from a clean checkout of d9b9c82 (14 threads): flow to the sealed GDS in 14368 s,0.030,0,0.050,,,0,,0 router markers; 112 diodes in 5 margin rounds; 0 antenna violations; 0 pins within 10%,73631,1.409,"lane tag change (aff7474) and keep-out margin at global placement (d9b9c82); first ECO pass 91 min, 803 changed cells, 252 driver buffers; second pass 3 buffers, 16 changed cells (runs/rebuild-1.rst)"
+signoff-17,sign-off without DRC (12 jobs; --record) on rebuild-1,0.030,0,0.050,,,0,,LVS 26 of 26; DRC not run; SIGNOFF FAIL,73631,1.409,"27 passed; electrical: hold14149/X 301.5 fF against 300 at slow (signoff/pending); setup +0.031 ns at slow (out_data window), core clock +0.135; hold +0.050 fast; power 166.8 mW; IR 0.92% 0.69%; record written (runs/rebuild-1.rst)"

@@ -8,49 +8,50 @@ SRAM banks and return each group's interaction list over a 32-bit DDR output
 link. The chip is built in IHP SG13G2 with OpenROAD-flow-scripts as one flat
 level, twe_chip, with its pad ring for a 100-lead QFN, at 118 MHz.
 
-![Routed and filled layout](runs/closure.png)
+![Routed and filled layout](runs/rebuild.png)
 
-The full chip as built by the flow on main (run closure-eco-2, signed off
-by signoff-16; cells shown): 92 pads, the eight node-bank macros in four
-pairs in the south half with their register channels, the two list-buffer
-macros in the north, the two lanes side by side between them, the output
-register strip along the east and north edges, and the 350 um keep-out in
-the north-east corner.
+The full chip as main builds it (run rebuild-1, cells shown): 92 pads, the
+eight node-bank macros in four pairs in the south half with their register
+channels, the two list-buffer macros in the north, the two lanes side by
+side between them, the output register strip along the east and north
+edges, and the 350 um keep-out in the north-east corner.
 
 ## Targets and results
 
-The chip is signed off: `signoff run signoff/twe_chip.toml` ended SIGNOFF
-PASS on the layout that main builds (run signoff-16 on commit 658c1aa, both
-modes, every corner and check, 29 passed, runs/closure-1.rst), with the
-locked limits copied unchanged and signoff/pending empty. Its figures are
-in runs/signoff.csv. The layout is that of closure-eco-2, which reran the
-ECO stages from the routed database of make-signoff-1. `make signoff` has
-not yet run in one piece on this commit from a fresh checkout; the last
-such run (make-signoff-1, runs/clean-1.rst) was of commit c4ffcf8, before
-the ECO changes.
+The chip is not signed off on the layout that main now builds. The lane
+tag change of commit aff7474 (design review row 16) rebuilt every stage
+from synthesis, and `make signoff` ran in one piece from a fresh checkout
+of d9b9c82 as far as its flow step (rebuild-1, runs/rebuild-1.rst). Every
+check of the sign-off command but DRC then ran on that layout (signoff-17,
+with `--record`): 27 passed, and electrical failed on one pin, a scan-input
+hold delay that drives 301.5 fF against 300 fF at slow. That item stands
+in signoff/pending with its cause. DRC was not run on this layout. The
+layout before the change (closure-eco-2) ended SIGNOFF PASS in signoff-16
+on commit 658c1aa (runs/closure-1.rst). The figures below are those of
+signoff-17 unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | met, +0.138 ns on the core clock (+0.021 ns in signoff-14, -0.106 ns in signoff-15) | signoff-16 |
-| in_ready, 4 ns board delay into 8 pF | met at the link clock | met | signoff-16 |
-| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | met at every corner: setup +0.081 ns and hold +0.114 ns at slow; port skew 0.22 ns at slow | signoff-16 |
-| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-16 |
-| Hold, every corner | >= 0 with 50 ps uncertainty | met in both modes (+0.050 ns at fast) | signoff-16 |
-| Scan shift at 20 MHz | met | setup +0.433 ns (reset trees), hold +0.050 ns; four chains of 2,739 flops shift through in simulation | signoff-16; scan shift on the final netlist of closure-eco-2 |
-| Bank request and return slack, each bank | positive at one latency, routed | request +0.305 to +0.937 ns, return +3.443 to +4.127 ns, SRAM read +1.374 to +1.440 ns; every column positive and every listed endpoint reached | bank-slack on signoff-16's slow parasitics (runs/bank-slack.rst) |
-| Bank read latency | at most 4 cycles, same for every bank | 4 in every bank | signoff-16, bench test=workload |
-| Skip loop | at most 7 cycles | 7 | signoff-16, bench test=workload |
-| Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | signoff-16, bench test=workload |
-| Core utilization | 52% at the outline | 52.0% at placement, 59.67% in the final layout (cells and macros over the core less the keep-out) | layout check on closure-eco-2 (scripts/check_layout.py) |
-| Outline | fixed at RTL freeze | die 8,702,500 um2 (2,950 um square), goal met | signoff-16 |
-| Cells | about 30,000 | 35,380 flat count with two lanes; 73,379 placed cells in the final layout with scan, the clock trees, repair, hold buffers and antenna diodes (1.403 mm2 of cell area, as sign-off counts them) | synthesis-lanes-3, signoff-16 |
-| Signal layers | Metal1 to Metal5 | 0 um of signal or clock wire on TopMetal1 and TopMetal2 | signoff-16 |
-| Routing | no overflow, no marker | 0 overflowed gcells at global route; 0 router markers; 0 antenna violations, and no gate over 90% of its antenna limit by the router's model (highest cumulative ratio 179.6 of 200) | wire-grt, closure-eco-2, signoff-16 |
-| Static IR drop | at most 3% per rail | VDD 0.90%, VSS 0.70%, fed at the six supply pad pairs; power 170.7 mW | signoff-16 |
-| Electrical | within Liberty's limits | met at every corner | signoff-16 |
-| Clock pin slew | at most 150 ps at typical | 118 ps, no pin over | signoff-16 |
-| DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26), DRC finds no counted marker. The 1,283 markers of the kit's recommended pad exit-length rules (Pad.fR) lie inside the kit's pad cells, where a bond pad meets its IO cell, and sign-off does not count them | signoff-16 |
-| Function, coverage, mutants | bench passes on RTL and netlists | bench 16 of 16, gate-level 24 of 24, lines 100%, branches 99.5%, mutants 30 of 30 and 20 of 20 | signoff-16 |
+| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | met, +0.135 ns on the core clock (+0.138 ns in signoff-16) | signoff-17 |
+| in_ready, 4 ns board delay into 8 pF | met at the link clock | met | signoff-17 |
+| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | met at every corner: setup +0.031 ns and hold +0.134 ns at slow; port skew 0.25 ns at slow | signoff-17 |
+| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-17 |
+| Hold, every corner | >= 0 with 50 ps uncertainty | met in both modes (+0.050 ns at fast) | signoff-17 |
+| Scan shift at 20 MHz | met | setup +2.301 ns, hold +0.050 ns; four chains of 2,736 flops shift through in simulation | signoff-17; scan shift on the final netlist of rebuild-1 |
+| Bank request and return slack, each bank | positive at one latency, routed | request +0.568 to +0.871 ns, return +3.273 to +3.846 ns, SRAM read +1.010 to +1.535 ns; every column positive and every listed endpoint reached | bank-slack on signoff-17's slow parasitics (runs/rebuild-1.rst) |
+| Bank read latency | at most 4 cycles, same for every bank | 4 in every bank | signoff-17, bench test=workload |
+| Skip loop | at most 7 cycles | 7 | signoff-17, bench test=workload |
+| Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | signoff-17, bench test=workload |
+| Core utilization | 52% at the outline | 52.95% at placement, 59.79% in the final layout (cells and macros over the core less the keep-out) | floorplan check and layout check on rebuild-1 |
+| Outline | fixed at RTL freeze | die 8,702,500 um2 (2,950 um square), goal met | signoff-17 |
+| Cells | about 30,000 | 35,380 flat count with two lanes before the lane tag change; 73,631 placed cells in the final layout with scan, the clock trees, repair, hold buffers and antenna diodes (1.409 mm2 of cell area, as sign-off counts them) | synthesis-lanes-3, signoff-17 |
+| Signal layers | Metal1 to Metal5 | 0 um of signal or clock wire on TopMetal1 and TopMetal2 | signoff-17 |
+| Routing | no overflow, no marker | 0 overflowed gcells at global route; 0 router markers; 0 antenna violations, and no gate within 10% of its antenna limit by the router's model | rebuild-1, signoff-17 |
+| Static IR drop | at most 3% per rail | VDD 0.92%, VSS 0.69%, fed at the six supply pad pairs; power 166.8 mW | signoff-17 |
+| Electrical | within Liberty's limits | **not met**: one pin, u_core/g_lane[0].u_writer/hold14149/X, at 301.5 fF against 300 fF at slow in both modes; every other pin within its limits | signoff-17 (signoff/pending) |
+| Clock pin slew | at most 150 ps at typical | 125 ps, no pin over | signoff-17 |
+| DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26). DRC was not run on this layout; on the layout before the change it found no counted marker (signoff-16) | signoff-17 |
+| Function, coverage, mutants | bench passes on RTL and netlists | bench 16 of 16, gate-level 24 of 24, lines 100%, branches 99.5%, mutants 30 of 30 and 20 of 20 | signoff-17 |
 
 ## Status
 
@@ -64,11 +65,11 @@ Closed:
   control logic, since the lanes run checks the dispatch rotation and the
   prefetch upgrade that the interface note now fixes) are in the landing
   checks; gate-level simulation passes every run on the synthesized and
-  the final netlist (signoff-16);
+  the final netlist (signoff-17);
 - RTL freeze at commit 3278426, with the die (2,950 x 2,950 um) and the
   core (2,229.60 x 2,226.42 um at 360.00, 362.88) fixed (runs/freeze.rst);
 - the flow from synthesis to a routed, sealed and filled GDS, each stage
-  rerun only when its inputs change; four balanced scan chains of 2,739
+  rerun only when its inputs change; four balanced scan chains of 2,736
   flops, each ending on a core flop, shifted through in simulation in the
   landing checks and on the final netlist;
 - floorplan and placement from the data flow (runs/place-2.rst): the lanes
@@ -79,7 +80,7 @@ Closed:
 - the clock trees: the slot gates clocked from the macro tree net that
   levels their registers with the rest, far register pins behind leaf
   buffers, so that no clock pin reads over 150 ps at typical (118 ps in
-  signoff-16, runs/tree-1.rst);
+  signoff-16, 125 ps in signoff-17, runs/tree-1.rst);
 - metal fill along each layer's routing direction, with bars of
   neighbouring pieces kept 0.6 um apart: the density deck finds no marker;
 - clock-domain crossings listed with their schemes (crossings 5 of 5);
@@ -101,26 +102,31 @@ Closed:
   column lists only the endpoints that its path feeds, and the run fails
   on one that no path reaches;
 - the project's own layout checks (scripts/check_layout.py) on the final
-  layout of closure-eco-2: utilization 59.67% (52.0% at placement),
-  keep-out clear, current density at 0.930 of the technology LEF's DC
-  limit with signoff-16's currents, TM2.bR clear. No SDC limits clock-path
-  slew, so that check does not apply;
-- SIGNOFF PASS in signoff-16, with DRC (no counted marker) and LVS (26 of
-  26) on the sealed and filled GDS of closure-eco-2;
+  layout of rebuild-1: utilization 59.79% (52.95% at placement),
+  keep-out clear, current density at 0.929 of the technology LEF's DC
+  limit with signoff-17's currents, TM2.bR clear. No SDC limits
+  clock-path slew, so that check does not apply;
+- SIGNOFF PASS in signoff-16 on the layout before the lane tag change
+  (closure-eco-2), with DRC (no counted marker) and LVS (26 of 26);
 - the hand-off set (`make handoff`, doc/handoff.rst and the test note
-  doc/test.rst), written from the layout of signoff-16.
+  doc/test.rst), so far written from the layout of signoff-16;
+- `make signoff` ran in one piece from a fresh checkout through its flow
+  step (rebuild-1), and the landing checks hold the global placement clear
+  of the keep-out with a 20 um margin during that step;
 
 Open:
-- the per-bank table found design faults (runs/bank-slack.rst): with two
-  lanes, bit 1 of the lane number was constant in each bank's access, read
-  and return registers, and the slot, generation and demand fields that
-  the crossbar and banks carried were read by no lane. The RTL now sizes
-  the lane field from LANES and drops those fields (design review, third
-  review). The figures above come from the layout before that change; the
-  rebuild from synthesis and its sign-off are the next runs;
-- `make signoff` has not run in one piece from a fresh checkout since the
-  ECO stages changed, so it is not yet shown that it rebuilds a layout byte
-  for byte (the seal step alone gave the same SHA-256 twice on one input);
+- electrical, one pin over at slow in signoff-17 (signoff/pending): the
+  hold delay after the scan_in[1] pad drives 301.5 fF against 300 fF. The
+  first ECO pass inserts it after its electrical repair and the second
+  pass does not judge capacitance. The fix is an electrical step in the
+  second pass, then DRC and a full sign-off of the layout;
+- DRC has not run on the layout of rebuild-1, since the session left no
+  room for its 1 h 50 min;
+- the hand-off set and the test note still describe the layout of
+  signoff-16 (chains of 2,739 flops); they are written again from the
+  released layout;
+- a second clean run has not yet shown that the rebuild repeats byte for
+  byte;
 - the kit's antenna deck was not run on the new GDS; the 10% margin rests
   on the router's model and on the 1.2% difference between the two that a
   stricter copy of the deck showed on the layout before (runs/clean-1.rst);
