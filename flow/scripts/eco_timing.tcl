@@ -2,9 +2,10 @@
 # The first pass (eco.tcl) times the nets that it creates without parasitics, since they are routed only at its
 # end. In signoff-15 its layout missed setup by 0.106 ns at slow, through an a221oi_1 and a nand3_1 of the slot
 # select that drove 47 fF and 42 fF, while the first pass had read +0.136 ns. This pass reads the database that
-# the first pass routed, with parasitics extracted from it, and repeats the setup sizing and the buffers beside
-# one-size gates. It then places and routes what changed, keeps the antenna margin, fills and writes
-# 5_6_eco.odb. The settings are those of flow/settings/eco.mk.
+# the first pass routed, with parasitics extracted from it, and repeats the setup sizing, the buffers beside
+# one-size gates and the hold repair, then judges slew and capacitance after the hold repair. It places and
+# routes what changed, keeps the antenna margin, fills and writes 5_6_eco.odb. The settings are those of
+# flow/settings/eco.mk.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_procs.tcl]
 load_design 5_5_eco.odb 5_5_eco.sdc
@@ -79,6 +80,88 @@ for {set round 1} {$round <= $::env(ECO_DRIVER_BUFFER_ROUNDS)} {incr round} {
 }
 
 # HOLD
+if {[eco_slack_ns worst_slack_cmd min] < $::env(HOLD_SLACK_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+}
+
+# ELECTRICAL
+# The first pass judges slew and capacitance before its hold repair, and that repair then puts delay cells of one
+# size on routed nets. In signoff-17 the delay cell after the scan_in[1] pad drove 301.5 fF against its limit of
+# 300 fF at slow, and no step had judged it on extracted wires. Here every net as the first pass routed it is
+# judged on the margin copy of the slow corner's parasitics (eco_extract.tcl), as in the first pass. A driver with
+# a larger size of the same cell is sized up; a driver of one size gets a buffer beside it, which takes the whole
+# net, so that its own output drives only the buffer's input pin. A buffer of the largest size is reported and
+# left. The pads, the macros and the clock nets are left alone, as in the first pass. Nets that the hold repair
+# above creates have no parasitics in this session and are judged by sign-off. The violators are read from the
+# timer's report, as in the first pass; that search is written in both scripts, since moving it into eco_procs.tcl
+# would change the first pass's stage key.
+proc eco2_electrical_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin eq ""} {
+      utl::error FLW 88 "ECO: no pin found for the violator $name."
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [sta::net_driver_pins $net] {
+      set iterm [sta::sta_to_db_pin $driver]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$inst isDoNotTouch] || [$master isBlock] || [$master isPad]
+          || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  return [dict values $drivers]
+}
+
+read_spef -corner slow $::env(RESULTS_DIR)/5_5_eco_margin.spef
+set electrical_resized 0
+set electrical_buffered 0
+for {set round 1} {$round <= 2} {incr round} {
+  set drivers [eco2_electrical_drivers]
+  puts "ECO: electrical round $round, [llength $drivers] drivers over their slew or capacitance limit"
+  foreach inst $drivers {
+    set larger [eco_larger_master [$inst getMaster]]
+    if {$larger ne ""} {
+      puts "ECO: electrical, [$inst getName] from [[$inst getMaster] getName] to [$larger getName]"
+      $inst swapMaster $larger
+      incr electrical_resized
+    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      puts "ECO: electrical, [$inst getName] ([[$inst getMaster] getName]) has no larger size and is left"
+    } elseif {![dict exists $buffered_gates [$inst getName]]} {
+      puts "ECO: electrical, [$inst getName] ([[$inst getMaster] getName]) buffered beside the gate"
+      incr electrical_buffered [eco_buffer_driver $inst $buffer_master eco2_electrical_$electrical_buffered]
+      dict set buffered_gates [$inst getName] 1
+    }
+  }
+  if {![llength $drivers]} {
+    break
+  }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > \
+  $::env(REPORTS_DIR)/5_6_eco_electrical.rpt
+puts "ECO: electrical, $electrical_resized drivers sized up and $electrical_buffered buffered"
+read_spef -corner slow $::env(RESULTS_DIR)/5_5_eco_slow.spef
+
+# A larger driver is faster, so hold is repaired again where the sizing took the margin.
 if {[eco_slack_ns worst_slack_cmd min] < $::env(HOLD_SLACK_MARGIN)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 }
