@@ -59,3 +59,5 @@ closure-eco-2,second ECO pass on the extracted first pass (14 threads) to the se
 signoff-16,sign-off (full run; 14 jobs; --record) on closure-eco-2,0.081,0,0.050,,,0,,LVS 26 of 26; DRC: no counted marker; all decks finished (7170 s); SIGNOFF PASS,73379,1.403,"first SIGNOFF PASS (commit 658c1aa): 29 passed; setup +0.081 ns slow (core clock +0.138); hold +0.050 fast; shift setup +0.433; mutants 30 of 30; power 170.7 mW; IR 0.90% 0.70%; no wire on TopMetal1 or TopMetal2 (runs/closure-1.rst)"
 rebuild-1,make signoff from a clean checkout of d9b9c82 (14 threads): flow to the sealed GDS in 14368 s,0.030,0,0.050,,,0,,0 router markers; 112 diodes in 5 margin rounds; 0 antenna violations; 0 pins within 10%,73631,1.409,"lane tag change (aff7474) and keep-out margin at global placement (d9b9c82); first ECO pass 91 min, 803 changed cells, 252 driver buffers; second pass 3 buffers, 16 changed cells (runs/rebuild-1.rst)"
 signoff-17,sign-off without DRC (12 jobs; --record) on rebuild-1,0.030,0,0.050,,,0,,LVS 26 of 26; DRC not run; SIGNOFF FAIL,73631,1.409,"27 passed; electrical: hold14149/X 301.5 fF against 300 at slow (signoff/pending); setup +0.031 ns at slow (out_data window), core clock +0.135; hold +0.050 fast; power 166.8 mW; IR 0.92% 0.69%; record written (runs/rebuild-1.rst)"
+eco-timing-2,second ECO pass with the electrical step (14 threads) to the sealed GDS,0.030,0,0.050,,,0,,0 router markers; 1 diode for the antenna margin; 0 antenna violations; 0 pins within 10%,73634,1.409,"commit feafe88 on rebuild-1's first pass: 5 drivers over slew or capacitance on the margin parasitics, 3 sized up and 2 buffered (hold14149 among them); 13 hold buffers; 21 changed cells, 46 nets rerouted; 43 min with finish and seal (runs/release-1.rst)"
+signoff-18,sign-off (full run; 14 jobs; --record) on eco-timing-2,0.030,0,0.050,,,0,,LVS 26 of 26; DRC: no counted marker (6572 s); SIGNOFF PASS,73634,1.409,"commit fa6d27a: 29 passed; setup +0.031 ns slow (out_data window), core clock +0.135; hold +0.050 fast; shift setup +0.542; electrical 19 of 19; power 166.8 mW; IR 0.92% 0.69%; 114 min with the own checks (runs/release-1.rst)"

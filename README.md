@@ -18,40 +18,39 @@ edges, and the 350 um keep-out in the north-east corner.
 
 ## Targets and results
 
-The chip is not signed off on the layout that main now builds. The lane
-tag change of commit aff7474 (design review row 16) rebuilt every stage
-from synthesis, and `make signoff` ran in one piece from a fresh checkout
-of d9b9c82 as far as its flow step (rebuild-1, runs/rebuild-1.rst). Every
-check of the sign-off command but DRC then ran on that layout (signoff-17,
-with `--record`): 27 passed, and electrical failed on one pin, a scan-input
-hold delay that drives 301.5 fF against 300 fF at slow. That item stands
-in signoff/pending with its cause. DRC was not run on this layout. The
-layout before the change (closure-eco-2) ended SIGNOFF PASS in signoff-16
-on commit 658c1aa (runs/closure-1.rst). The figures below are those of
-signoff-17 unless a row says otherwise.
+The chip is signed off on the layout that main builds: signoff-18, a full
+run of `signoff run signoff/twe_chip.toml` in both modes at every corner
+with power fed at the supply pads, ended SIGNOFF PASS (29 checks passed,
+DRC and LVS among them) and recorded runs/signoff.csv. Its layout is
+rebuild-1, built by `make signoff` from a fresh checkout of d9b9c82 with an
+empty build folder, with the second ECO pass and the stages after it run
+again at commit feafe88 (eco-timing-2), which judges slew and capacitance
+after that pass's hold repair. signoff-17 had failed on one pin of
+rebuild-1's own second pass. The figures below are those of signoff-18
+unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | met, +0.135 ns on the core clock (+0.138 ns in signoff-16) | signoff-17 |
-| in_ready, 4 ns board delay into 8 pF | met at the link clock | met | signoff-17 |
-| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | met at every corner: setup +0.031 ns and hold +0.134 ns at slow; port skew 0.25 ns at slow | signoff-17 |
-| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-17 |
-| Hold, every corner | >= 0 with 50 ps uncertainty | met in both modes (+0.050 ns at fast) | signoff-17 |
-| Scan shift at 20 MHz | met | setup +2.301 ns, hold +0.050 ns; four chains of 2,736 flops shift through in simulation | signoff-17; scan shift on the final netlist of rebuild-1 |
-| Bank request and return slack, each bank | positive at one latency, routed | request +0.568 to +0.871 ns, return +3.273 to +3.846 ns, SRAM read +1.010 to +1.535 ns; every column positive and every listed endpoint reached | bank-slack on signoff-17's slow parasitics (runs/rebuild-1.rst) |
-| Bank read latency | at most 4 cycles, same for every bank | 4 in every bank | signoff-17, bench test=workload |
-| Skip loop | at most 7 cycles | 7 | signoff-17, bench test=workload |
-| Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | signoff-17, bench test=workload |
-| Core utilization | 52% at the outline | 52.95% at placement, 59.79% in the final layout (cells and macros over the core less the keep-out) | floorplan check and layout check on rebuild-1 |
-| Outline | fixed at RTL freeze | die 8,702,500 um2 (2,950 um square), goal met | signoff-17 |
-| Cells | about 30,000 | 35,380 flat count with two lanes before the lane tag change; 73,631 placed cells in the final layout with scan, the clock trees, repair, hold buffers and antenna diodes (1.409 mm2 of cell area, as sign-off counts them) | synthesis-lanes-3, signoff-17 |
-| Signal layers | Metal1 to Metal5 | 0 um of signal or clock wire on TopMetal1 and TopMetal2 | signoff-17 |
-| Routing | no overflow, no marker | 0 overflowed gcells at global route; 0 router markers; 0 antenna violations, and no gate within 10% of its antenna limit by the router's model | rebuild-1, signoff-17 |
-| Static IR drop | at most 3% per rail | VDD 0.92%, VSS 0.69%, fed at the six supply pad pairs; power 166.8 mW | signoff-17 |
-| Electrical | within Liberty's limits | **not met**: one pin, u_core/g_lane[0].u_writer/hold14149/X, at 301.5 fF against 300 fF at slow in both modes; every other pin within its limits | signoff-17 (signoff/pending) |
-| Clock pin slew | at most 150 ps at typical | 125 ps, no pin over | signoff-17 |
-| DRC, LVS, sealed and filled GDS | clean | LVS passes (26 of 26). DRC was not run on this layout; on the layout before the change it found no counted marker (signoff-16) | signoff-17 |
-| Function, coverage, mutants | bench passes on RTL and netlists | bench 16 of 16, gate-level 24 of 24, lines 100%, branches 99.5%, mutants 30 of 30 and 20 of 20 | signoff-17 |
+| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | met, +0.135 ns on the core clock | signoff-18 |
+| in_ready, 4 ns board delay into 8 pF | met at the link clock | met, +0.116 ns at slow | signoff-18 |
+| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | met at every corner: setup +0.031 ns and hold +0.134 ns at slow; port skew 0.25 ns at slow | signoff-18 |
+| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-18 |
+| Hold, every corner | >= 0 with 50 ps uncertainty | met in both modes (+0.050 ns at fast) | signoff-18 |
+| Scan shift at 20 MHz | met | setup +0.542 ns (the reset trees under the 8.0 ns bound), hold +0.050 ns; four chains of 2,736 flops shift through in simulation | signoff-18; scan shift on the final netlist of eco-timing-2 |
+| Bank request and return slack, each bank | positive at one latency, routed | request +0.568 to +0.871 ns, return +3.273 to +3.846 ns, SRAM read +1.010 to +1.535 ns; every column positive and every listed endpoint reached | bank-slack on signoff-18's slow parasitics |
+| Bank read latency | at most 4 cycles, same for every bank | 4 in every bank | signoff-18, bench test=workload |
+| Skip loop | at most 7 cycles | 7 | signoff-18, bench test=workload |
+| Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | signoff-18, bench test=workload |
+| Core utilization | 52% at the outline | 52.95% at placement, 59.79% in the final layout (cells and macros over the core less the keep-out) | floorplan check on rebuild-1, layout check on eco-timing-2 |
+| Outline | fixed at RTL freeze | die 8,702,500 um2 (2,950 um square), goal met | signoff-18 |
+| Cells | about 30,000 | 35,380 flat count with two lanes before the lane tag change; 73,634 placed cells in the final layout with scan, the clock trees, repair, hold buffers and antenna diodes (1.409 mm2 of cell area, as sign-off counts them) | synthesis-lanes-3, signoff-18 |
+| Signal layers | Metal1 to Metal5 | 0 um of signal or clock wire on TopMetal1 and TopMetal2 | signoff-18 |
+| Routing | no overflow, no marker | 0 overflowed gcells at global route; 0 router markers; 0 antenna violations, and no gate within 10% of its antenna limit by the router's model | rebuild-1, eco-timing-2, signoff-18 |
+| Static IR drop | at most 3% per rail | VDD 0.92%, VSS 0.69%, fed at the six supply pad pairs; power 166.8 mW | signoff-18 |
+| Electrical | within Liberty's limits | met: no pin over its slew, capacitance or fanout limit at any corner in either mode | signoff-18 |
+| Clock pin slew | at most 150 ps at typical | 125 ps, no pin over | signoff-18 |
+| DRC, LVS, sealed and filled GDS | clean | DRC: 863 rules and density, no counted marker; LVS 26 of 26 | signoff-18 |
+| Function, coverage, mutants | bench passes on RTL and netlists | bench 16 of 16, gate-level 24 of 24, lines 100%, branches 99.5%, mutants 30 of 30 and 20 of 20 | signoff-18 |
 
 ## Status
 
@@ -65,7 +64,7 @@ Closed:
   control logic, since the lanes run checks the dispatch rotation and the
   prefetch upgrade that the interface note now fixes) are in the landing
   checks; gate-level simulation passes every run on the synthesized and
-  the final netlist (signoff-17);
+  the final netlist (signoff-18);
 - RTL freeze at commit 3278426, with the die (2,950 x 2,950 um) and the
   core (2,229.60 x 2,226.42 um at 360.00, 362.88) fixed (runs/freeze.rst);
 - the flow from synthesis to a routed, sealed and filled GDS, each stage
@@ -80,7 +79,7 @@ Closed:
 - the clock trees: the slot gates clocked from the macro tree net that
   levels their registers with the rest, far register pins behind leaf
   buffers, so that no clock pin reads over 150 ps at typical (118 ps in
-  signoff-16, 125 ps in signoff-17, runs/tree-1.rst);
+  signoff-16, 125 ps in signoff-18, runs/tree-1.rst);
 - metal fill along each layer's routing direction, with bars of
   neighbouring pieces kept 0.6 um apart: the density deck finds no marker;
 - clock-domain crossings listed with their schemes (crossings 5 of 5);
@@ -94,20 +93,24 @@ Closed:
   the capture branch, the scan chain end, two delay cells before the
   out_clk register, hold repair with the scan inputs, and antenna rounds
   that keep every gate 10% below its limit. The second pass extracts the
-  first pass's layout and repeats the setup sizing and driver buffers on
-  the nets as routed, since the first pass times its own new nets without
-  parasitics;
+  first pass's layout and repeats the setup sizing, driver buffers and
+  hold repair on the nets as routed, since the first pass times its own
+  new nets without parasitics, and then judges slew and capacitance on
+  the 10% margin parasitics (eco-timing-2: 3 drivers sized up, 2 buffered,
+  among them the scan_in[1] hold delay that signoff-17 read at 301.5 fF);
 - the per-bank request and return slack table on the routed layout,
   positive for every bank with sign-off's slow-corner parasitics; each
   column lists only the endpoints that its path feeds, and the run fails
   on one that no path reaches;
 - the project's own layout checks (scripts/check_layout.py) on the final
-  layout of rebuild-1: utilization 59.79% (52.95% at placement),
+  layout of eco-timing-2: utilization 59.79% (52.95% at placement),
   keep-out clear, current density at 0.929 of the technology LEF's DC
-  limit with signoff-17's currents, TM2.bR clear. No SDC limits
+  limit with signoff-18's currents, TM2.bR clear. No SDC limits
   clock-path slew, so that check does not apply;
-- SIGNOFF PASS in signoff-16 on the layout before the lane tag change
-  (closure-eco-2), with DRC (no counted marker) and LVS (26 of 26);
+- SIGNOFF PASS in signoff-18 on the layout that main builds, with DRC
+  (no counted marker) and LVS (26 of 26), and runs/signoff.csv recorded
+  from it; signoff/pending is empty. signoff-16 had passed on the layout
+  before the lane tag change (closure-eco-2);
 - the hand-off set (`make handoff`, doc/handoff.rst and the test note
   doc/test.rst), so far written from the layout of signoff-16;
 - `make signoff` ran in one piece from a fresh checkout through its flow
@@ -115,16 +118,10 @@ Closed:
   of the keep-out with a 20 um margin during that step;
 
 Open:
-- electrical, one pin over at slow in signoff-17 (signoff/pending): the
-  hold delay after the scan_in[1] pad drives 301.5 fF against 300 fF. The
-  first ECO pass inserts it after its electrical repair and the second
-  pass does not judge capacitance. The fix is an electrical step in the
-  second pass, then DRC and a full sign-off of the layout;
-- DRC has not run on the layout of rebuild-1, since the session left no
-  room for its 1 h 50 min;
-- the hand-off set and the test note still describe the layout of
-  signoff-16 (chains of 2,739 flops); they are written again from the
-  released layout;
+- the release run (`make signoff SIGNOFF_ARGS=--release`) has not yet
+  been made;
+- the hand-off set still describes the layout of signoff-16 (chains of
+  2,739 flops); it is written again from the released layout;
 - a second clean run has not yet shown that the rebuild repeats byte for
   byte;
 - the kit's antenna deck was not run on the new GDS; the 10% margin rests
@@ -134,7 +131,9 @@ Open:
   default of 1, and nothing checks that LANE fits it. twe_core passes
   $clog2(LANES), so the chip is right, but a lane instantiated alone with
   LANE = 2 and the default would count lane 0's returns;
-- no release has been made.
+- the violator search of the electrical repair is written in both ECO
+  passes (eco.tcl and eco_timing.tcl); moving it into eco_procs.tcl would
+  change the first pass's stage key and rerun it.
 
 ## Building and testing
 
