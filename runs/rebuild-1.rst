@@ -141,3 +141,7 @@ sealed       6ea9243bcb7f0efd 6_sealed.gds 6a35ddaf...8c60a51e (165,230,688 byte
 
 Not done here: DRC on this layout, and a second clean run to show that the
 rebuild repeats byte for byte.
+
+The electrical miss was fixed in the second ECO pass (eco-timing-2), and
+signoff-18 then ran every check, DRC among them, on the new layout and
+ended SIGNOFF PASS (runs/release-1.rst).

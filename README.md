@@ -8,13 +8,41 @@ SRAM banks and return each group's interaction list over a 32-bit DDR output
 link. The chip is built in IHP SG13G2 with OpenROAD-flow-scripts as one flat
 level, twe_chip, with its pad ring for a 100-lead QFN, at 118 MHz.
 
-![Routed and filled layout](runs/rebuild.png)
+![Routed and filled layout](runs/release.png)
 
-The full chip as main builds it (run rebuild-1, cells shown): 92 pads, the
+The released layout, as main builds it (eco-timing-2, judged by release-1;
+cells shown): 92 pads, the
 eight node-bank macros in four pairs in the south half with their register
 channels, the two list-buffer macros in the north, the two lanes side by
 side between them, the output register strip along the east and north
 edges, and the 350 um keep-out in the north-east corner.
+
+## Release 1.0
+
+Release 1.0 is commit 65cda07. Its release run, release-1, ran
+`make signoff THREADS=14 SIGNOFF_ARGS=--release` from a clean checkout of
+that commit and ended SIGNOFF PASS (30 checks passed; LVS 26 of 26, DRC
+with the release deck, every recorded figure within 2% of signoff-18), and
+the project's own checks after it passed 7 of 7 (runs/release-1.rst). The
+run did not start from an empty build folder: it found every stage current
+in the folder of eco-timing-2, whose stages up to the first ECO pass
+rebuild-1 had built from a clean checkout with an empty folder. The
+release deck leaves out the kit's extra DRC rules for a design of over
+10,000 cells; signoff-18 ran them on the same GDS and found no marker.
+
+The hand-off set in handoff/ (doc/handoff.rst, `make handoff
+HANDOFF_RUN=release-1`) was written from the released layout at commit
+4459d20: the manifest with the size and SHA-256 of the sealed and filled
+GDS (165,236,134 bytes, 960641ef...c45ba435) and of every view, the pad
+list and bonding table for the 100-lead QFN, the scan chains (four of
+2,736 flops), the per-bank slack table and the figures of release-1. The
+GDS, netlists, DEF, SPEF, LEF and Liberty are rebuilt by `make handoff`
+and are not committed. The test note is doc/test.rst.
+
+Open at release 1.0, with reasons, under Status below: a release run from
+an empty build folder, which would also show whether the rebuild repeats
+byte for byte; the kit's antenna deck on the released GDS; the unchecked
+LANE_BITS default; and the violator search written in both ECO passes.
 
 ## Targets and results
 
@@ -27,7 +55,8 @@ empty build folder, with the second ECO pass and the stages after it run
 again at commit feafe88 (eco-timing-2), which judges slew and capacitance
 after that pass's hold repair. signoff-17 had failed on one pin of
 rebuild-1's own second pass. The figures below are those of signoff-18
-unless a row says otherwise.
+unless a row says otherwise; release-1 read the same figures on the same
+layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -111,19 +140,19 @@ Closed:
   (no counted marker) and LVS (26 of 26), and runs/signoff.csv recorded
   from it; signoff/pending is empty. signoff-16 had passed on the layout
   before the lane tag change (closure-eco-2);
-- the hand-off set (`make handoff`, doc/handoff.rst and the test note
-  doc/test.rst), so far written from the layout of signoff-16;
+- release 1.0 (commit 65cda07, run release-1, SIGNOFF PASS with the
+  release bars), and the hand-off set written from the released layout
+  (`make handoff HANDOFF_RUN=release-1`, doc/handoff.rst and the test note
+  doc/test.rst);
 - `make signoff` ran in one piece from a fresh checkout through its flow
   step (rebuild-1), and the landing checks hold the global placement clear
   of the keep-out with a 20 um margin during that step;
 
 Open:
-- the release run (`make signoff SIGNOFF_ARGS=--release`) has not yet
-  been made;
-- the hand-off set still describes the layout of signoff-16 (chains of
-  2,739 flops); it is written again from the released layout;
-- a second clean run has not yet shown that the rebuild repeats byte for
-  byte;
+- the release run found its stages in a kept build folder; a release run
+  from an empty build folder (about 4 h of flow and 48 min of release
+  sign-off) has not been made, and with it a second clean run that shows
+  whether the rebuild repeats byte for byte;
 - the kit's antenna deck was not run on the new GDS; the 10% margin rests
   on the router's model and on the 1.2% difference between the two that a
   stricter copy of the deck showed on the layout before (runs/clean-1.rst);
