@@ -10,12 +10,12 @@ level, twe_chip, with its pad ring for a 100-lead QFN, at 118 MHz.
 
 ![Routed and filled layout](runs/release.png)
 
-The released layout, as main builds it (eco-timing-2, judged by release-1;
-cells shown): 92 pads, the
-eight node-bank macros in four pairs in the south half with their register
-channels, the two list-buffer macros in the north, the two lanes side by
-side between them, the output register strip along the east and north
-edges, and the 350 um keep-out in the north-east corner.
+The released layout, as main builds it (eco-timing-2, judged by
+release-1; cells shown): 92 pads, the eight node-bank macros in four pairs
+in the south half with their register channels, the two list-buffer macros
+in the north, the two lanes side by side between them, the output register
+strip along the east and north edges, and the 350 um keep-out in the
+north-east corner.
 
 ## Release 1.0
 
@@ -25,8 +25,9 @@ that commit and ended SIGNOFF PASS (30 checks passed; LVS 26 of 26, DRC
 with the release deck, every recorded figure within 2% of signoff-18), and
 the project's own checks after it passed 7 of 7 (runs/release-1.rst). The
 run did not start from an empty build folder: it found every stage current
-in the folder of eco-timing-2, whose stages up to the first ECO pass
-rebuild-1 had built from a clean checkout with an empty folder. The
+in the folder of eco-timing-2. In that folder rebuild-1 had built the
+stages up to the first ECO pass from a clean checkout with an empty
+folder, and eco-timing-2 the second pass and the stages after it. The
 release deck leaves out the kit's extra DRC rules for a design of over
 10,000 cells; signoff-18 ran them on the same GDS and found no marker.
 
