@@ -75,8 +75,10 @@ current this takes about two minutes: 52 s for the slow model, 45 s for
 the fast one and 22 s for the placement check that the flow's targets run
 on the way, measured on the layout of signoff-14 with four threads. The
 set itself then takes about 20 s. Note that the views are written with the
-flow's own constraints (the functional mode, with scan_en left free) and
-the flow's own extraction at nominal RC, not with the sign-off SPEFs.
+committed functional constraints with scan_en left free (flow/sdc/flow.sdc),
+not with the final stage's SDC, which also cuts out_data, out_valid and
+in_ready from the flow's repair, and with the flow's own extraction at
+nominal RC, not with the sign-off SPEFs.
 They serve for the outline, the pins and a first look at timing, while
 timing at integration should read the netlist, the SPEF of each corner
 and the SDC of each mode.

@@ -146,13 +146,18 @@ port-report:
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session of its own corner, since with both corners loaded the fast view
-# takes the slow corner's clock-to-output delays. The constraints are the committed ones of each mode.
+# takes the slow corner's clock-to-output delays. The views are written from a copy of the final stage under
+# the committed functional constraints (flow.sdc), because the final stage's own SDC carries the false paths
+# that keep out_data, out_valid and in_ready out of the flow's repair.
 VIEWS = $(BUILD)/views
 .PHONY: views
 views: sealed
 	mkdir -p $(VIEWS)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_views.odb
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_views.spef
+	cp flow/sdc/flow.sdc $(FLOW_RESULTS)/6_views.sdc
+	ABSTRACT_SOURCE=6_views $(ORFS) do-generate_abstract CORNERS=slow
+	ABSTRACT_SOURCE=6_views $(ORFS) do-generate_abstract CORNERS=fast
 	cp $(SEALED_GDS) $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/twe_chip.lef \
 	  $(FLOW_RESULTS)/twe_chip_slow.lib $(FLOW_RESULTS)/twe_chip_fast.lib $(VIEWS)/
 	cp flow/sdc/func.sdc flow/sdc/shift.sdc $(VIEWS)/

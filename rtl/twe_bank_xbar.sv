@@ -7,6 +7,7 @@ module twe_bank_xbar
 ) (
   input  logic                                      clk,
   input  logic                                      rst_n,
+  input  logic                                      hold,  // no access while a core reset is acknowledged
   input  logic [LANES-1:0][BANKS-1:0]               request_valid,
   input  logic [LANES-1:0][BANKS-1:0]               request_demand,
   input  logic [LANES-1:0][BANKS-1:0][ROW_BITS-1:0] request_row,
@@ -170,6 +171,9 @@ module twe_bank_xbar
   end
 
   // FORWARD TO THE BANK REQUEST REGISTERS
+  // The macros keep the tree through a core reset, so no access reaches the
+  // bank registers that the walk reset is about to clear. The lanes are
+  // reset with them, so their grants need no hold.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_valid[b] = write_bank[b];
@@ -183,6 +187,7 @@ module twe_bank_xbar
         bank_row[b] = bank_row[b] | ({ROW_BITS{grant[l][b]}} & request_row[l][b]);
         bank_lane[b] = bank_lane[b] | ({LANE_BITS{grant[l][b]}} & LANE_BITS'(l));
       end
+      bank_valid[b] = bank_valid[b] & ~hold;
     end
   end
 

@@ -96,6 +96,7 @@ module twe_core
   logic [NODE_BITS-1:0] node_write_data;
   logic                 node_write_grant;
   logic                 lanes_idle;
+  logic                 lanes_enabled;
   logic                 tree_commit;
   logic [11:0]          commit_count;
   logic                 tree_clear;
@@ -130,6 +131,7 @@ module twe_core
     .node_write_data    (node_write_data),
     .node_write_grant   (node_write_grant),
     .lanes_idle         (lanes_idle),
+    .lanes_enabled      (lanes_enabled),
     .tree_commit        (tree_commit),
     .commit_count       (commit_count),
     .tree_clear         (tree_clear),
@@ -213,6 +215,7 @@ module twe_core
   );
 
   assign lanes_idle = &lane_idle;
+  assign lanes_enabled = |lane_enable;
 
   // LANES
   localparam int LANE_BITS = $clog2(LANES);
@@ -324,6 +327,7 @@ module twe_core
   ) u_xbar (
     .clk                (clk_core),
     .rst_n              (rst_walk_n),
+    .hold               (core_reset_ack),
     .request_valid      (request_valid),
     .request_demand     (request_demand),
     .request_row        (request_row),
@@ -360,6 +364,16 @@ module twe_core
     );
   end
 
+  // CORE RESET HOLD
+  // While the core reset is acknowledged, nothing that it keeps may change,
+  // because the walk reset that follows clears their sources late in a cycle.
+  always_ff @(posedge clk_core) begin
+    if (core_reset_ack) begin
+      assert (!node_write_grant && !tree_commit && !tree_clear && !reg_write);
+      assert (bank_valid == '0);
+    end
+  end
+
   // LIST BUFFER AND OUTPUT LINK
   logic        read_valid;
   logic [63:0] read_data;
@@ -374,6 +388,7 @@ module twe_core
     .clk          (clk_core),
     .rst_core_n   (rst_core_n),
     .rst_walk_n   (rst_walk_n),
+    .hold         (core_reset_ack),
     .frame_valid  (frame_valid),
     .frame_data   (frame_data),
     .frame_ready  (frame_ready),

@@ -7,6 +7,7 @@ module twe_list_buffer
   input  logic                       clk,
   input  logic                       rst_core_n,
   input  logic                       rst_walk_n,
+  input  logic                       hold,         // no new frame while a core reset is acknowledged
   input  logic [SOURCES-1:0]         frame_valid,
   input  logic [SOURCES-1:0][127:0]  frame_data,
   output logic [SOURCES-1:0]         frame_ready,
@@ -94,7 +95,7 @@ module twe_list_buffer
     logic found;
     grant = '0;
     found = 1'b0;
-    if (!second_word && !buffer_full) begin
+    if (!second_word && !buffer_full && !hold) begin
       for (int s = 0; s < SOURCES; s++) begin
         if (!found && frame_valid[s] && after_last[s]) begin
           grant[s] = 1'b1;
@@ -121,6 +122,12 @@ module twe_list_buffer
         writing <= grant;
         last_granted <= grant;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      assert (grant == '0);
     end
   end
 

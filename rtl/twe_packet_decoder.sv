@@ -16,6 +16,7 @@ module twe_packet_decoder
   output logic [127:0]         node_write_data,
   input  logic                 node_write_grant,
   input  logic                 lanes_idle,
+  input  logic                 lanes_enabled,
   output logic                 tree_commit,
   output logic [11:0]          commit_count,
   output logic                 tree_clear,
@@ -61,7 +62,8 @@ module twe_packet_decoder
     DISCARD,                               // drop entries up to the mark
     WAIT,                                  // mark taken, request not yet seen
     ACKNOWLEDGE,                           // core held in reset
-    REPORT                                 // CORE_RESET status to send
+    REPORT,                                // CORE_RESET status to load
+    REPORT_SEND                            // status loaded, not yet in the list buffer
   } resync_state_t;
 
   typedef enum logic [2:0] {
@@ -121,6 +123,11 @@ module twe_packet_decoder
         end
         REPORT: begin
           if (report_load) begin
+            resync_state <= REPORT_SEND;
+          end
+        end
+        REPORT_SEND: begin
+          if (status_ready) begin
             resync_state <= NORMAL;
           end
         end
@@ -163,32 +170,36 @@ module twe_packet_decoder
   end
 
   // EXECUTION
+  // Nothing that a core reset keeps may change while it is acknowledged,
+  // because the walk reset that follows clears this logic late in a cycle.
   logic execute;
   logic commit_op;
   logic commit_ok;
   logic group_op;
+  logic group_walks;
   logic reserved_op;
   logic bad_commit;
   logic execute_done;
 
-  assign execute = packet_state == EXECUTE;
+  assign execute = packet_state == EXECUTE && !acknowledge;
   assign commit_op = opcode == OP_TREE_COMMIT;
   assign commit_ok = field != 12'd0 && (!field[11] || field[10:0] == 11'd0);
   assign group_op = opcode == OP_GROUP;
+  assign group_walks = tree_valid && lanes_enabled;
   assign reserved_op = opcode[3];
   assign status_free = !status_valid || status_ready;
 
   assign bad_commit = execute && commit_op && !commit_ok && status_free;
-  assign tree_clear = (execute && opcode == OP_NODE_WRITE) || bad_commit;
+  assign tree_clear = (node_write_valid && node_write_grant) || bad_commit;
   assign tree_commit = execute && commit_op && commit_ok && lanes_idle;
-  assign group_refused = execute && group_op && !tree_valid && status_free;
+  assign group_refused = execute && group_op && !group_walks && status_free;
   assign reg_write = execute && opcode == OP_REG_WRITE;
   assign reg_read = execute && opcode == OP_REG_READ && status_free;
 
   always_comb begin
     case (opcode)
       OP_TREE_COMMIT: execute_done = commit_ok ? lanes_idle : status_free;
-      OP_GROUP:       execute_done = !tree_valid && status_free;
+      OP_GROUP:       execute_done = !group_walks && status_free;
       OP_REG_READ:    execute_done = status_free;
       default:        execute_done = !reserved_op || status_free;
     endcase
@@ -210,12 +221,14 @@ module twe_packet_decoder
           end
         end
         EXECUTE: begin
-          if (opcode == OP_NODE_WRITE) begin
-            packet_state <= NODE_WAIT;
-          end else if (group_op && tree_valid) begin
-            packet_state <= GROUP_SEND;
-          end else if (execute_done) begin
-            packet_state <= COLLECT;
+          if (execute) begin
+            if (opcode == OP_NODE_WRITE) begin
+              packet_state <= NODE_WAIT;
+            end else if (group_op && group_walks) begin
+              packet_state <= GROUP_SEND;
+            end else if (execute_done) begin
+              packet_state <= COLLECT;
+            end
           end
         end
         NODE_WAIT: begin
@@ -237,7 +250,7 @@ module twe_packet_decoder
     end
   end
 
-  assign node_write_valid = packet_state == NODE_SEND;
+  assign node_write_valid = packet_state == NODE_SEND && !acknowledge;
   assign node_write_address = field[10:0];
   assign node_write_data = payload[191:64];
   assign group_valid = packet_state == GROUP_SEND;
@@ -266,7 +279,7 @@ module twe_packet_decoder
       code_next = STATUS_REG_READ;
       data_next = reg_read_data;
     end else if (group_refused) begin
-      code_next = STATUS_NO_TREE;
+      code_next = tree_valid ? STATUS_NO_LANE : STATUS_NO_TREE;
       data_next = '0;
     end else if (bad_commit) begin
       code_next = STATUS_BAD_COMMIT;

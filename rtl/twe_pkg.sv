@@ -56,6 +56,7 @@ package twe_pkg;
   localparam logic [7:0] STATUS_BAD_OPCODE = 8'h03;
   localparam logic [7:0] STATUS_BAD_COMMIT = 8'h04;
   localparam logic [7:0] STATUS_CORE_RESET = 8'h05;
+  localparam logic [7:0] STATUS_NO_LANE    = 8'h06;
 
   // REGISTER MAP
   localparam logic [7:0] REG_ID          = 8'h00;
