@@ -29,7 +29,8 @@ out_valid    out   1     output word valid
 out_ready    in    1     receiver can take words
 ============ ===== ===== ===================================================
 
-In normal operation test_mode and scan_en are held at 0.
+Either clock may run slower than its rated frequency. The two are
+asynchronous. In normal operation test_mode and scan_en are held at 0.
 
 Node format
 -----------
@@ -115,11 +116,11 @@ Input link
 
 Beats are taken at the rising edge of in_clk. A beat is transferred at every
 rising edge at which in_valid is high, while the chip is out of reset.
-in_ready is a registered output. When it falls, the host must stop within
-four in_clk edges after the falling edge at the pin; the chip takes every
-beat sent until then. in_valid may stay high while in_ready is high. A beat
-with in_valid high sent after that allowance while in_ready is low is an
-error of the host, and the chip may drop it.
+in_ready is a registered output. After the rising edge of in_clk at which
+in_ready falls, the host may still send a beat at each of the next four
+rising edges, and the chip takes them. in_valid may stay high while in_ready
+is high. A beat with in_valid high sent after that allowance while in_ready
+is low is an error of the host, and the chip may drop it.
 
 in_ready is low while the link domain is in reset, from a core reset command
 until the core has finished its reset handshake, from a link reset command
@@ -147,6 +148,8 @@ Opcode Packet       Beats  Header bits 11:0 and payload
 0x8-F  reserved     1      answered with a BAD_OPCODE status
 ====== ============ ====== ==================================================
 
+Header bits that the table does not name are ignored.
+
 Packets take effect in the order sent, with these rules:
 
 - A NODE_WRITE is held until every lane is idle (no walk, no request and no
@@ -156,12 +159,14 @@ Packets take effect in the order sent, with these rules:
   uncommitted and is answered with BAD_COMMIT.
 - NOP and reserved headers take one beat each.
 - A GROUP while no tree is committed is answered with NO_TREE and is not
-  walked. Otherwise it waits until an enabled lane has a free walk slot.
-  Groups go to the lanes in rotation. A group goes to the first such lane
-  after the lane that took the previous group, counting upward and from the
-  highest lane back to lane 0. After rst_n or a core reset the count starts
-  at the highest lane, so the first group goes to the lowest such lane.
-  Which slot of the lane it takes is free. A walk that meets no other
+  walked. A GROUP while no lane is enabled (CTRL bits of the present lanes
+  all 0) is answered with NO_LANE and is not walked either. NO_TREE is given
+  when both hold. Otherwise it waits until an enabled lane has a free walk
+  slot. Groups go to the lanes in rotation. A group goes to the first such
+  lane after the lane that took the previous group, counting upward and from
+  the highest lane back to lane 0. After rst_n or a core reset the count
+  starts at the highest lane, so the first group goes to the lowest such
+  lane. Which slot of the lane it takes is free. A walk that meets no other
   request takes the same number of cycles and bank reads on every lane.
 - A REG_READ is answered by a REG_READ status frame. It reads the register
   when the decoder reaches the packet, so a counter need not yet include the
@@ -173,18 +178,18 @@ Output link
 -----------
 
 The output link runs on the link clock. out_clk toggles at every rising
-edge of in_clk, so its period is 20 ns. out_data and out_valid change only
-together with an edge of out_clk, and the receiver samples them with a
-delayed copy of out_clk.
+edge of in_clk, so its period is two in_clk periods. out_data and out_valid
+change only together with an edge of out_clk, and the receiver samples them
+with a delayed copy of out_clk.
 
 A word is 64 bits and takes one out_clk period. Its first beat, bits 31:0,
 starts at the rising edge of out_clk, and its second beat, bits 63:32, at the
 falling edge. out_valid is high for both beats of a word. While out_valid is
 low, out_data is 0.
 
-A word starts only at a rising edge of out_clk. The chip samples out_ready
-at every rising edge of in_clk. After out_ready is sampled low, at most two
-more words start. A word that has started is always finished.
+The chip samples out_ready at every rising edge of in_clk. A word starts at
+a rising edge of out_clk only if out_ready was sampled high at the rising
+edge of in_clk before it. A word that has started is always finished.
 
 out_clk runs from the release of the link-domain reset. It stops low during
 a link reset.
@@ -213,8 +218,8 @@ Bits that a frame does not use are 0. The walk slot is ``lane * 8 + slot``
 entries sends one START_END; a longer walk sends START as soon as it holds 9
 entries, BODY each time it holds 10 more, and END with the rest (possibly
 none). Frames of different walks, and status frames, interleave in an order
-that is free. The host binds a walk slot to a tag at each START or
-START_END.
+that is free. Status frames keep the order of the packets that they answer.
+The host binds a walk slot to a tag at each START or START_END.
 
 Status frames
 ~~~~~~~~~~~~~
@@ -237,6 +242,7 @@ Code Name         Fields
 0x03 BAD_OPCODE   data bits 15:0 hold the header beat
 0x04 BAD_COMMIT   data bits 11:0 hold the count
 0x05 CORE_RESET   sent once the core reset has ended
+0x06 NO_LANE      tag of the refused group
 ==== ============ =========================================================
 
 Registers
@@ -250,24 +256,31 @@ Address Name         Type Reset          Contents
 ======= ============ ==== ============== =======================================
 0x00    ID           RO   0x7E05_LL01    LL is the lane count
 0x01    CTRL         RW   lanes, 1       bits 2:0 lane enable (1 per lane
-                                         present), bit 3 prefetch enable
+                                         present), bit 3 prefetch enable. Bits
+                                         of absent lanes and bits 31:4 read 0
+                                         and ignore writes.
 0x02    STATUS       RO   0              bit 0 tree committed, bit 1 a walk in
-                                         flight, bits 27:16 node count
+                                         flight, bits 27:16 node count of the
+                                         last commit, kept while no tree is
+                                         committed (0 after rst_n)
 0x03    SCRATCH      RW   0              any value
 0x04    CLEAR        WO                  1 in bit 0 clears the counters, 1 in
-                                         bit 1 clears the monitors
+                                         bit 1 clears the monitors. Reads 0.
 0x08    GROUPS_DONE  RO   0              walks ended
 0x09    TESTS        RO   0              node tests made
-0x0A    REFUSED      RO   0              groups refused with NO_TREE
+0x0A    REFUSED      RO   0              groups refused with NO_TREE or
+                                         NO_LANE
 0x0B    BUSY_CYCLES  RO   0              core cycles with a walk in flight
 0x10-13 BANK_LAT     RO   0x0000_00FF    per bank: bits 7:0 least, bits 15:8
                                          most read latency seen, bits 31:16
                                          reads measured (stops at 0xFFFF)
 0x14    LOOP         RO   0x0000_00FF    bits 7:0 least, 15:8 most skip-loop
                                          time seen, bits 31:16 loops measured
+                                         (stops at 0xFFFF)
 ======= ============ ==== ============== =======================================
 
-A disabled lane gets no new groups and finishes its walks. Counters wrap.
+A disabled lane gets no new groups and finishes its walks. The event
+counters wrap. An event in the cycle of a clear is not counted.
 
 The read latency of a bank is counted in core cycles from the start of the
 cycle in which a lane's request is granted to the edge at which the data is
@@ -293,9 +306,10 @@ rst_n            Resets both domains and both dual-clock FIFOs. Asserted
                  stopped.
 CORE_RESET       Resets the core domain, except the FIFO pointers and the
                  decoder's resynchronization state. The core is held in reset
-                 for at least 4 core cycles.
-LINK_RESET       Resets the output sequencer. Held for 4 link cycles, starting
-                 at a word boundary with out_clk low.
+                 for at least 3 core cycles, and for at least 4 while in_clk
+                 runs at no more than twice the frequency of clk.
+LINK_RESET       Resets the output sequencer. out_clk is held low for 4 link
+                 cycles after one empty word period.
 ================ =============================================================
 
 Core reset command
@@ -312,14 +326,19 @@ falls once the acknowledge is seen.
 
 During the reset every walk is dropped, with its partial list frames. A
 frame that was not wholly written into the list buffer is discarded, so the
-host never sees half a frame. Node writes that were held are dropped. The
-decoder discards every packet before the command that it had not yet
-processed. The counters and monitors are cleared. CTRL, SCRATCH, the
-committed tree and its node count are kept.
+host never sees half a frame. A node write that was held is either dropped,
+leaving the tree as it was, or written together with the clear of the
+committed tree. The decoder discards every packet before the command that
+it had not yet processed. The counters and monitors are cleared. CTRL,
+SCRATCH, the committed tree and its node count are kept.
 
-After the reset the chip sends one CORE_RESET status frame, then takes the
-packet that followed the command. Every walk whose last frame (END or
-START_END) had not been sent before that status frame was cut.
+After the reset the chip sends one CORE_RESET status frame. It takes the
+packet that followed the command only once that frame is in the list
+buffer, so every frame of a later walk follows the status frame. An answer
+to an earlier packet that is still waiting for room in the list buffer when
+the reset begins is dropped and is never sent after the CORE_RESET frame.
+Every walk whose last frame (END or START_END) had not been sent before that
+status frame was cut.
 
 Link reset command
 ~~~~~~~~~~~~~~~~~~
@@ -327,9 +346,10 @@ Link reset command
 in_ready falls within two link cycles after the LINK_RESET header is taken.
 The chip keeps taking the beats that the host may still send, and the input
 framing state is kept, so the packets after the command are taken as sent.
-Eight link cycles after in_ready falls, the output link waits for the end of
-the word in flight, holds out_clk and out_valid low for 4 link cycles, and
-restarts its sequencer. The first word after the reset is word 0 of the
+Eight link cycles after in_ready falls, the output link finishes the word in
+flight and sends one word period with out_valid low. From the falling edge
+of out_clk in that period, out_clk stays low for 4 link cycles, and the
+sequencer then restarts. The first word after the reset is word 0 of the
 frame whose word 1 had not been sent; a frame that was half sent is sent
 again from its header. in_ready rises again after the reset. The core is
 not affected.
@@ -339,8 +359,8 @@ Reset timing
 
 After rst_n rises, in_ready rises within 8 link cycles and out_clk starts
 toggling. A beat may be sent at the first rising edge of in_clk at which
-in_ready is high at the pin. A packet sent in the first link cycle after a
-command's reset has ended is taken as sent.
+in_ready is high at the pin. After a reset command, a packet sent once
+in_ready is high again is taken as sent.
 
 Order and shared resources
 --------------------------
@@ -352,8 +372,9 @@ Order and shared resources
   every lane is idle.
 - Frames of different walks and status frames share the list buffer and
   interleave freely. Each walk's own frames keep their order.
-- When out_ready falls in mid-word, the word is finished. Up to two more
-  words may start.
+- When out_ready falls in mid-word, the word is finished. The next word
+  starts only if out_ready was sampled high at the falling edge of out_clk
+  in that word.
 - When the list buffer is full, the list writers and then the lanes stall.
   No entry is dropped.
 - A reset command among packets acts at its place in the packet stream, as

@@ -233,6 +233,17 @@ their synchronizers, and of the decoder's resynchronization state. The core
 reset command drives a second core reset net, asserted and released
 synchronously from a register, that reaches every other core register.
 
+That walk reset reaches about 10,400 flops through a tree of about 7.3 ns,
+so the flops it clears change late in the cycle in which it asserts. The
+timer does not time a path through a clear pin, so no register or macro
+that the reset keeps may take an input from those flops in that cycle. The
+decoder's acknowledge rises one edge before the walk reset and stays high
+until the release. While it is high the decoder executes no packet (no
+register write, tree commit or clear, status load or node write), the
+crossbar forwards no access to the bank registers and the list buffer grants
+no frame. Assertions in twe_core and twe_list_buffer check this in every
+bench run.
+
 In test mode the link domain takes its clock from the clk pad through the
 test clock mux, and the reset synchronizers are bypassed.
 
