@@ -116,6 +116,45 @@ pulse clears every chain. The release is timed in the shift mode with an
 8.0 ns bound from the pad, checked at sign-off as recovery against
 clk_scan. The flow's ECO holds the reset trees to that bound.
 
+Bench runs
+----------
+
+The functional testbench (tb/twe_tb.sv) checks every frame, status and
+register read against the interface note. Each run is named by its
+plusargs.
+
+- ``test=workload`` walks the generated workload case on the 2,048-node
+  tree and prints the rate, bank latency and skip-loop figures.
+- ``test=banks`` reads the bank monitors, with walks on every lane released
+  onto the same banks at once.
+- ``test=resets_core``, also at ``phase_ps=6100`` with six rounds, sends core
+  reset commands in each phase of a packet transfer, back to back and beside
+  link resets.
+- The held-write phase of ``test=resets_core`` resets the core behind a held
+  NODE_WRITE, at random delays inside long walks and at the link cycle at
+  which the write is granted, and the bench follows the outcome that STATUS
+  reports.
+- ``test=resets_link`` sends link reset commands among the traffic.
+- ``test=resets_chip`` pulses rst_n at random times, and in test mode with
+  clk stopped in each cycle of a core reset handshake.
+- ``test=edges`` covers groups before a tree, reserved opcodes, bad commits,
+  the one-node tree, the last leaf at 2047, a backward skip, stale nodes and
+  tree reloads behind groups.
+- ``test=backpressure`` fills the list buffer with status frames, refused
+  groups and walks under several out_ready patterns.
+- The full-buffer phase of ``test=backpressure`` resets the core while the
+  list buffer is full, once with a group behind the command and once with
+  two commands and a register read behind them.
+- ``test=registers`` checks reset values, writes, lane enables with and
+  without prefetch, the counters and CLEAR, and test mode.
+- The no-lane phase of ``test=registers`` sends groups while CTRL enables
+  no lane, which must be answered with NO_TREE or NO_LANE while the input
+  keeps taking packets.
+- ``test=link_phase``, also at ``phase_ps=8333`` with six rounds, resets the
+  output link in each phase of a word.
+- ``test=lanes`` compares one walk on each lane alone, and checks the
+  dispatch rotation and the reads ahead.
+
 Limits
 ------
 

@@ -21,6 +21,7 @@ module twe_tb;
   localparam logic [7:0] STATUS_BAD_OPCODE = 8'h03;
   localparam logic [7:0] STATUS_BAD_COMMIT = 8'h04;
   localparam logic [7:0] STATUS_CORE_RESET = 8'h05;
+  localparam logic [7:0] STATUS_NO_LANE    = 8'h06;
 
   localparam logic [7:0] REG_ID          = 8'h00;
   localparam logic [7:0] REG_CTRL        = 8'h01;
@@ -42,6 +43,7 @@ module twe_tb;
   localparam int MAX_GROUPS = 8192;
   localparam int MAX_FRAMES = 65536;
   localparam int MAX_WALKS  = 32768;
+  localparam int FILL_CYCLES = 3000;        // link cycles for the chain walks to fill the list buffer
 
   localparam int MARK_NONE       = 0;
   localparam int MARK_GROUP      = 1;
@@ -79,8 +81,10 @@ module twe_tb;
   // In test mode the chip clocks its link domain from clk, so the bench's link side follows clk too.
   assign in_clk = test_mode ? clk : link_clk;
   longint core_cycles = 0;
+  longint link_cycles = 0;
 
   always @(posedge clk) core_cycles = core_cycles + 1;
+  always @(posedge in_clk) link_cycles = link_cycles + 1;
 
   // DESIGN
   logic [3:0]  scan_out;
@@ -222,6 +226,7 @@ module twe_tb;
   logic [11:0]  walk_tag      [0:MAX_WALKS-1];
   logic [3:0]   walk_lanes    [0:MAX_WALKS-1];
   logic [4:0]   walk_slot     [0:MAX_WALKS-1];  // from the first frame
+  bit           walk_wrong    [0:MAX_WALKS-1];  // first frame wrong, the rest is not compared
   int           walks = 0;
   int           first_open = 0;
   int           open_walks = 0;
@@ -252,6 +257,7 @@ module twe_tb;
   // BOXES OF THE BENCH'S OWN GROUPS
   localparam logic [191:0] BOX_ALL = {96'hFFFF_FFFF_FFFF_FFFF_FFFF_FFFF, 96'h0};
   localparam logic [191:0] BOX_FAR = {96'h0000_0010_0000_0010_0000_0010, 96'h0};
+  localparam logic [191:0] BOX_ORIGIN = '0;
   int synthetic_tags = 0;
   int box_scale = 32;                       // scale of the last random tree
 
@@ -417,6 +423,7 @@ module twe_tb;
 
   // FRAME CHECK
   int frames_checked = 0;
+  int reset_frame = -1;                     // number of the first CORE_RESET status frame since it was cleared
 
   always @(rx_frames)
     while (frames_checked < rx_frames) begin
@@ -445,15 +452,13 @@ module twe_tb;
     if (kind == KIND_START || kind == KIND_START_END) begin
       logic [11:0] tag;
       int candidate;
-      if (slot_walk[slot] >= 0) begin
-        fail($sformatf("slot %0d starts tag %0d while the walk of tag %0d has not ended", slot, frame[19:8],
-                       walk_tag[slot_walk[slot]]));
-        close_walk(slot_walk[slot], WALK_DEAD);
-        slot_walk[slot] = -1;
-      end
+      bit wrong;
+      bit early;
       tag = frame[19:8];
       walk = -1;
       candidate = -1;
+      wrong = 0;
+      early = 0;
       for (int w = first_open; w < walks && walk < 0; w++)
         if (walk_state[w] == WALK_PENDING && walk_tag[w] == tag && walk_epoch[w] == rx_epoch) begin
           if (candidate < 0)
@@ -461,22 +466,45 @@ module twe_tb;
           if (expected_frames[walk_first[w]] == {frame[127:5], 5'b0})
             walk = w;
         end
+
+      // A walk that overtakes the status frame of an earlier core reset is still bound, so that its
+      // later frames are checked.
+      for (int w = first_open; w < walks && walk < 0 && candidate < 0; w++)
+        if (walk_state[w] == WALK_PENDING && walk_tag[w] == tag && walk_epoch[w] > rx_epoch &&
+            expected_frames[walk_first[w]] == {frame[127:5], 5'b0}) begin
+          fail($sformatf("slot %0d starts tag %0d ahead of the CORE_RESET status frame of the command sent before its group: %032h",
+                         slot, tag, frame));
+          walk = w;
+          early = 1;
+        end
+
+      if (slot_walk[slot] >= 0) begin
+        if (!early)
+          fail($sformatf("slot %0d starts tag %0d while the walk of tag %0d has not ended", slot, tag,
+                         walk_tag[slot_walk[slot]]));
+        close_walk(slot_walk[slot], WALK_DEAD);
+        slot_walk[slot] = -1;
+      end
+
       if (walk < 0) begin
-        if (candidate < 0)
+        if (candidate < 0) begin
           fail($sformatf("slot %0d starts tag %0d, which has no walk waiting: %032h", slot, tag, frame));
-        else
-          fail($sformatf("slot %0d tag %0d first frame %032h, expected %032h", slot, tag, {frame[127:5], 5'b0},
-                         expected_frames[walk_first[candidate]]));
-        return;
+          return;
+        end
+        fail($sformatf("slot %0d tag %0d first frame %032h, expected %032h", slot, tag, {frame[127:5], 5'b0},
+                       expected_frames[walk_first[candidate]]));
+        walk = candidate;
+        wrong = 1;
       end
       if (!walk_lanes[walk][slot[4:3]])
         fail($sformatf("tag %0d walked on lane %0d, which was disabled", tag, slot[4:3]));
       walk_slot[walk] = slot;
       walk_position[walk] = 1;
+      walk_wrong[walk] = wrong;
       if (kind == KIND_START_END) begin
         if (walk_count[walk] != 1)
           fail($sformatf("tag %0d ended after 1 frame, expected %0d", tag, walk_count[walk]));
-        close_walk(walk, WALK_DONE);
+        close_walk(walk, wrong ? WALK_DEAD : WALK_DONE);
       end else begin
         walk_state[walk] = WALK_BOUND;
         slot_walk[slot] = walk;
@@ -486,6 +514,13 @@ module twe_tb;
     walk = slot_walk[slot];
     if (walk < 0) begin
       fail($sformatf("slot %0d sends a frame with no walk bound: %032h", slot, frame));
+      return;
+    end
+    if (walk_wrong[walk]) begin
+      if (kind == KIND_END) begin
+        close_walk(walk, WALK_DEAD);
+        slot_walk[slot] = -1;
+      end
       return;
     end
     if (walk_position[walk] >= walk_count[walk] ||
@@ -507,6 +542,17 @@ module twe_tb;
       close_walk(walk, WALK_DONE);
       slot_walk[slot] = -1;
     end
+  endfunction
+
+  // Every walk sent before the command and still open is cut, with its slot.
+  function automatic void end_epoch();
+    rx_epoch = rx_epoch + 1;
+    for (int w = first_open; w < walks; w++)
+      if (walk_epoch[w] < rx_epoch && walk_state[w] < WALK_DONE)
+        close_walk(w, WALK_DEAD);
+    for (int i = 0; i < 32; i++)
+      if (slot_walk[i] >= 0 && walk_epoch[slot_walk[i]] < rx_epoch)
+        slot_walk[i] = -1;
   endfunction
 
   function automatic void check_status(input logic [127:0] frame);
@@ -535,13 +581,18 @@ module twe_tb;
       void'(expected_status.pop_front());
       if (address != 8'h00 || data != '0 || tag != '0)
         fail($sformatf("CORE_RESET status with other fields set: %032h", frame));
-      rx_epoch = rx_epoch + 1;
-      for (int w = first_open; w < walks; w++)
-        if (walk_epoch[w] < rx_epoch && walk_state[w] < WALK_DONE)
-          close_walk(w, WALK_DEAD);
-      for (int i = 0; i < 32; i++)
-        slot_walk[i] = -1;
+      if (reset_frame < 0)
+        reset_frame = frames_checked;
+      end_epoch();
       return;
+    end
+
+    // a CORE_RESET status that never came still ends its epoch
+    if (expected_status.size() > 0 && expected_status[0].code == STATUS_CORE_RESET) begin
+      fail($sformatf("status frame %032h (code %0h) while the CORE_RESET status of a core reset command is due", frame,
+                     code));
+      void'(expected_status.pop_front());
+      end_epoch();
     end
 
     if (expected_status.size() == 0) begin
@@ -773,6 +824,7 @@ module twe_tb;
       walk_tag[walks] = tag;
       walk_lanes[walks] = ctrl_value;
       walk_slot[walks] = 5'h1F;
+      walk_wrong[walks] = 0;
       walks = walks + 1;
       open_walks = open_walks + 1;
       expect_tests = expect_tests + tests;
@@ -843,21 +895,17 @@ module twe_tb;
       refresh_front();
     endfunction
 
-    function void send_node(input int address, input logic [127:0] node);
+    // The mirror is left alone, for a write whose outcome the chip reports later.
+    function void send_node_beats(input int address, input logic [127:0] node);
       push_beat({OP_NODE_WRITE, 1'b0, 11'(address)});
       for (int i = 0; i < 8; i++)
         push_beat(node[16*i +: 16]);
-      mirror[address] = node;
-      mirror_known[address] = 1;
-      node_count = 0;
-      mirror_is_case = 0;
     endfunction
 
-    // The beats of a node write that the bench expects to be dropped, with the tree cleared.
-    function void send_dropped_node(input int address, input logic [127:0] node);
-      push_beat({OP_NODE_WRITE, 1'b0, 11'(address)});
-      for (int i = 0; i < 8; i++)
-        push_beat(node[16*i +: 16]);
+    function void send_node(input int address, input logic [127:0] node);
+      send_node_beats(address, node);
+      mirror[address] = node;
+      mirror_known[address] = 1;
       node_count = 0;
       mirror_is_case = 0;
     endfunction
@@ -879,6 +927,9 @@ module twe_tb;
         push_beat(box[16*i +: 16]);
       if (node_count == 0) begin
         expect_status(STATUS_NO_TREE, 8'h00, 32'h0, 32'hFFFF_FFFF, tag, -1);
+        expect_refused = expect_refused + 1;
+      end else if (ctrl_value[2:0] == 3'b000) begin
+        expect_status(STATUS_NO_LANE, 8'h00, 32'h0, 32'hFFFF_FFFF, tag, -1);
         expect_refused = expect_refused + 1;
       end else begin
         add_walk(box, tag, file_group);
@@ -1039,6 +1090,19 @@ module twe_tb;
         node[111:96] = (i % 4 == 1 && i != count - 2) ? 16'h0000 : 16'hFC00;
         node[122:112] = 11'(i % 4 == 0 ? i + 4 : i % 4 == 1 ? i + 3 : i + 1);
         node[123] = i % 4 >= 2;
+        send_node(i, node);
+      end
+      send_commit(count);
+    endfunction
+
+    // Nodes at the origin with the least radius, which a box at the origin opens. A chain is all
+    // leaves, each skipping to the next; otherwise only the last node is a leaf.
+    function void send_origin_tree(input int count, input bit chain);
+      for (int i = 0; i < count; i++) begin
+        logic [127:0] node;
+        node = '0;
+        node[123] = chain || i == count - 1;
+        node[122:112] = chain && i < count - 1 ? 11'(i + 1) : 11'd0;
         send_node(i, node);
       end
       send_commit(count);
@@ -1207,6 +1271,18 @@ module twe_tb;
     if (low < cycles)
       fail($sformatf("in_ready never stayed low for %0d link cycles: back-pressure did not reach the input link", cycles));
   endtask
+
+  // LOCKED INPUT
+  int ready_low_cycles = 0;
+  int ready_low_limit = 0;                  // 0 leaves in_ready unwatched
+
+  always @(posedge in_clk) begin
+    ready_low_cycles = in_ready || !rst_n ? 0 : ready_low_cycles + 1;
+    if (ready_low_limit > 0 && ready_low_cycles == ready_low_limit) begin
+      fail($sformatf("in_ready low for %0d link cycles with %0d beats unsent", ready_low_limit, beat_queue.size()));
+      finish_run();
+    end
+  end
 
   // Packets queued between these two are sent from the first edge at which in_ready is high again.
   int held_skid = 0;
@@ -1450,7 +1526,7 @@ module twe_tb;
   // CORE RESET
 
   task automatic run_resets_core();
-    int kept_count;
+    bit done;
     start_chip();
     board.send_random_tree(48, 16'hA000, 12);
     board.send_reg_write(REG_SCRATCH, random32());
@@ -1504,24 +1580,124 @@ module twe_tb;
     board.first_access_after_core_reset(MARK_NONE);
     wait_quiet();
 
-    // A node write held behind running walks is dropped by the core reset, though it has
-    // already cleared the committed tree. The root is turned into a leaf, so a write that
-    // got through would shorten every list below.
-    kept_count = node_count;
-    for (int i = 0; i < 6 * lanes; i++)
-      board.send_group(BOX_ALL, board.next_tag());
-    board.send_dropped_node(0, {mirror[0][127:124], 1'b1, 11'd0, mirror[0][111:0]});
-    wait_sent();
-    wait_link(20);
-    board.send_core_reset();
-    wait_quiet();
-    board.check_reg(REG_STATUS, 32'h0, 32'h0000_FFFF);
-    board.send_group(BOX_ALL, board.next_tag());
-    board.send_commit(kept_count);
-    board.send_group(BOX_ALL, board.next_tag());
+    // held write of the root, behind every slot
+    held_write_reset(0, {mirror[0][127:124], 1'b1, 11'd0, mirror[0][111:0]}, 6 * lanes, BOX_ALL, 20,
+                     board.next_tag(), done);
     for (int i = 0; i < 4; i++)
       board.send_group(board.random_box(), board.next_tag());
     check_counters();
+
+    held_write_sweep();
+    board.send_reg_write(REG_CTRL, {28'h0, 4'(8 | ((1 << lanes) - 1))});
+    check_counters();
+  endtask
+
+  // HELD NODE WRITE
+  // A core reset comes delay link cycles behind a node write that walks hold. It either drops the
+  // write or finds it done and the tree uncommitted. STATUS bit 0 tells which, and the mirror
+  // follows it before the group of tag checks the node.
+  task automatic held_write_reset(input int address, input logic [127:0] node, input int walkers, input logic [191:0] box,
+                                  input int delay, input logic [11:0] tag, output bit done);
+    logic [31:0] value;
+    int kept;
+    string outcome;
+    kept = node_count;
+    for (int i = 0; i < walkers; i++)
+      board.send_group(box, board.next_tag());
+    board.send_node_beats(address, node);
+    wait_sent();
+    wait_link(delay);
+    board.send_core_reset();
+    read_reg(REG_STATUS, value);
+    done = !value[0];
+    outcome = done ? "done" : "dropped";
+    $display("held write of node %0d, core reset %0d link cycles behind it: STATUS %08h, write %s", address, delay, value,
+             outcome);
+    if (value != {4'h0, 12'(kept), 15'h0, !done})
+      fail($sformatf("STATUS reads %08h after a core reset, expected %08h", value, {4'h0, 12'(kept), 15'h0, !done}));
+    if (done) begin
+      mirror[address] = node;
+      mirror_known[address] = 1;
+      node_count = 0;
+      mirror_is_case = 0;
+    end
+    // The check walk reads ahead, which keeps it short.
+    board.send_reg_write(REG_CTRL, {28'h0, ctrl_value | 4'h8});
+    board.send_commit(kept);
+    board.send_group(box, tag);
+    wait_quiet();
+  endtask
+
+  // Five resets come inside walks of 3,600 cycles. Then the walks are cut short by a commit of 64
+  // nodes, and the delay is halved down to the link cycle at which the write gets through.
+  task automatic held_write_sweep();
+    logic [127:0] inner;
+    logic [127:0] leaf;
+    int walk_end;
+    int early;
+    int late;
+    int waited;
+    longint start;
+    bit done;
+    bit seen [2];
+    string outcome;
+    inner = '0;
+    leaf = '0;
+    leaf[123] = 1'b1;
+    board.send_origin_tree(512, 0);
+    board.send_reg_write(REG_CTRL, {28'h0, 4'((1 << lanes) - 1)});
+    wait_quiet();
+    for (int i = 0; i < 5; i++) begin
+      board.send_reg_write(REG_CTRL, {28'h0, 4'((1 << lanes) - 1)});
+      held_write_reset(5, leaf, lanes, BOX_ORIGIN, 100 + random_below(401), 12'h055, done);
+      if (done) begin
+        board.send_node(5, inner);
+        board.send_commit(512);
+      end
+    end
+
+    board.send_reg_write(REG_CTRL, {28'h0, 4'((1 << lanes) - 1)});
+    board.send_commit(64);
+    for (int i = 0; i < lanes; i++)
+      board.send_group(BOX_ORIGIN, board.next_tag());
+    board.send_node_beats(5, inner);
+    wait_sent();
+    start = link_cycles;
+    waited = 0;
+    while (open_walks > 0 && waited < 20000) begin
+      @(posedge in_clk);
+      waited = waited + 1;
+    end
+    walk_end = int'(link_cycles - start);
+    $display("held write: short walks end %0d link cycles after the write", walk_end);
+    node_count = 0;
+    board.send_commit(64);
+    wait_quiet();
+
+    early = walk_end - 40;
+    late = walk_end + 8;
+    seen[0] = 0;
+    seen[1] = 0;
+    while (late - early > 1) begin
+      int delay;
+      delay = (early + late) / 2;
+      board.send_reg_write(REG_CTRL, {28'h0, 4'((1 << lanes) - 1)});
+      held_write_reset(5, leaf, lanes, BOX_ORIGIN, delay, 12'h055, done);
+      seen[done] = 1;
+      if (done) begin
+        late = delay;
+        board.send_node(5, inner);
+        board.send_commit(64);
+      end else begin
+        early = delay;
+      end
+    end
+    outcome = seen[1] ? "done" : "dropped";
+    if (seen[0] && seen[1])
+      $display("held write: dropped by a core reset %0d link cycles behind it, done by one %0d cycles behind", early, late);
+    else
+      fail($sformatf("every core reset from %0d to %0d link cycles behind a held node write found it %s", walk_end - 40,
+                     walk_end + 8, outcome));
   endtask
 
   // LINK RESET
@@ -1806,6 +1982,49 @@ module twe_tb;
     check_counters();
     if (host_skid_most != 4)
       fail($sformatf("the host never used its full skid (at most %0d beats)", host_skid_most));
+
+    // core resets behind a full list buffer
+    board.send_origin_tree(1600 / lanes, 1);
+    reset_behind_full_buffer(1);
+    reset_behind_full_buffer(2);
+    check_counters();
+  endtask
+
+  // Two walks per lane on the chain fill the list buffer while out_ready is low. One command is
+  // followed by a group, two by a register read, and out_ready rises once the packet behind them
+  // has had time to reach the list buffer.
+  task automatic reset_behind_full_buffer(input int commands);
+    int first;
+    int frames_before;
+    wait_quiet();
+    ready_mode = READY_LOW;
+    first = expected_frames.size();
+    for (int i = 0; i < 2 * lanes; i++)
+      board.send_group(BOX_ORIGIN, board.next_tag());
+    if (expected_frames.size() - first < 300)
+      fail($sformatf("bench: %0d frames do not fill the list buffer", expected_frames.size() - first));
+    wait_sent();
+    wait_link(FILL_CYCLES);
+    frames_before = frames_checked;
+    reset_frame = -1;
+    skid_limit = 4;
+    gap_percent = 0;
+    repeat (commands)
+      board.send_core_reset();
+    if (commands == 1)
+      board.send_group(BOX_ORIGIN, 12'h777);
+    else
+      board.check_reg(REG_TESTS, 32'h0);
+    wait_sent();
+    wait_link(300);
+    ready_mode = READY_HIGH;
+    wait_quiet();
+    if (reset_frame < 0)
+      return;
+    $display("core reset behind a full list buffer: %0d frames ahead of its status frame", reset_frame - 1 - frames_before);
+    if (reset_frame - 1 - frames_before < 256)
+      fail($sformatf("bench: %0d frames came ahead of the CORE_RESET status, so the list buffer was not full",
+                     reset_frame - 1 - frames_before));
   endtask
 
   // REGISTERS
@@ -1931,6 +2150,23 @@ module twe_tb;
     check_counters();
     chip_reset(200.0);
     read_id();
+
+    // groups with no lane enabled
+    board.send_reg_write(REG_CTRL, 32'h0000_0008);
+    board.send_group(board.random_box(), board.next_tag());
+    board.send_case_tree();
+    ready_low_limit = 300;
+    board.send_group(BOX_ALL, board.next_tag());
+    for (int i = 0; i < 200; i++)
+      board.send_nop();
+    board.check_reg(REG_REFUSED, 32'd2);
+    board.send_core_reset();
+    board.send_reg_write(REG_CTRL, {28'h0, 4'(8 | ((1 << lanes) - 1))});
+    board.check_reg(REG_CTRL, {28'h0, 4'(8 | ((1 << lanes) - 1))});
+    board.send_group(BOX_ALL, board.next_tag());
+    wait_quiet(50.0);
+    ready_low_limit = 0;
+    check_counters();
   endtask
 
   // LINK RESET IN EACH PHASE
