@@ -137,6 +137,10 @@ plusargs.
 - ``test=resets_link`` sends link reset commands among the traffic.
 - ``test=resets_chip`` pulses rst_n at random times, and in test mode with
   clk stopped in each cycle of a core reset handshake.
+- The frame-traffic phase of ``test=resets_chip`` stops clk in test mode in
+  12 consecutive core cycles while walk and status frames are written into
+  the list buffer, pulses rst_n, and checks that no word leaves the chip
+  before the next packet.
 - ``test=edges`` covers groups before a tree, reserved opcodes, bad commits,
   the one-node tree, the last leaf at 2047, a backward skip, stale nodes and
   tree reloads behind groups.

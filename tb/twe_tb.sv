@@ -1803,6 +1803,34 @@ module twe_tb;
       board.after_chip_reset();
       wait_quiet(100.0);
     end
+
+    // The clock is also stopped for rst_n while the list buffer takes frames, in 12 consecutive
+    // core cycles of the same traffic, because the bench cannot see which cycle writes the second
+    // word of a frame. A frame cut in half by the reset must be dropped, and no word may leave the
+    // chip before the next packet.
+    skid_limit = 4;
+    for (int cycle = 0; cycle < 12; cycle++) begin
+      int words_before;
+      board.send_origin_tree(16, 1);
+      for (int lane = 0; lane < lanes; lane++)
+        board.send_group(BOX_ORIGIN, board.next_tag());
+      for (int i = 0; i < 24; i++)
+        board.check_reg(REG_SCRATCH, scratch_value);
+      wait_sent();
+      repeat (cycle)
+        @(posedge clk);
+      #(period_ns / 4.0);
+      chip_reset_stopped(100.0);
+
+      // nothing out before a packet
+      words_before = rx_words;
+      wait_link(32);
+      if (rx_words != words_before)
+        fail($sformatf("%0d words left the chip after a stopped rst_n, with no packet since", rx_words - words_before));
+      board.check_reg(REG_ID, {16'h7E05, 8'(lanes), 8'h01});
+      wait_quiet(100.0);
+    end
+
     chip_reset(100.0);
     read_id();
     board.check_reset_values();
