@@ -7,7 +7,7 @@ that go with it, the pad and bonding tables, the scan chains, and the tables
 of the sign-off run that judged the layout. One command writes it into
 ``handoff/``::
 
-    make handoff HANDOFF_RUN=release-1
+    make handoff HANDOFF_RUN=signoff-19
 
 Files
 -----
@@ -124,7 +124,8 @@ What to check first
   pads and bonding note takes a common 100-lead QFN outline until the
   assembly drawing fixes it, so its wire lengths hold for that outline
   only.
-- The scan chain lengths in scan_chains.rst: four chains of 2,736 flops.
+- The scan chain lengths in scan_chains.rst: three chains of 2,736 flops
+  and one of 2,737.
 
 Manifest
 --------

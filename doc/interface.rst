@@ -172,7 +172,8 @@ Packets take effect in the order sent, with these rules:
   when the decoder reaches the packet, so a counter need not yet include the
   walks of earlier groups.
 - An answer that finds the list buffer full waits for room there. Packets
-  that give no answer (NOP, REG_WRITE) are still taken behind it.
+  that give no answer (NOP, REG_WRITE) are still taken behind it, up to the
+  next packet that needs an answer, which waits until the first is written.
 
 Output link
 -----------

@@ -2,9 +2,9 @@ Betimes-TWE test note
 =====================
 
 Every flop of twe_chip is a scan flop with an asynchronous reset
-(sg13g2_sdfrbpq), 10,944 in all. The flow stitches them into four chains of
-2,736 flops that run from the scan_in pads to the scan_out pads on the south
-edge. Both clock domains shift on the clk pad at 20 MHz. The SRAM macros are
+(sg13g2_sdfrbpq), 10,945 in all. The flow stitches them into four chains,
+three of 2,736 flops and one of 2,737, that run from the scan_in pads to the
+scan_out pads on the south edge. Both clock domains shift on the clk pad at 20 MHz. The SRAM macros are
 not in the chains, and their BIST inputs are tied inactive.
 
 Test pins
@@ -57,8 +57,8 @@ summary of the final layout follows.
 
 The traced lengths agree with the shift simulation (``make scan-shift``,
 scripts/scan_shift.py), which shifts a random pattern through the final
-netlist. On the layout of rebuild-1 it measured every chain at 2,736
-shifts.
+netlist. On the layout of rebuild-2 it measured the chains at 2,736,
+2,736, 2,736 and 2,737 shifts.
 
 Shift
 -----
@@ -68,12 +68,12 @@ A pattern is loaded and unloaded as follows:
 1. Stop clk low, set test_mode to 1 and scan_en to 0, and pull rst_n low
    for at least 100 ns. Every flop is reset while the clock is stopped.
 2. Release rst_n, then wait one clk period before the first shift edge.
-3. Set scan_en to 1 with clk low, and give 2,736 clk pulses. At each pulse
-   every chain takes one bit from scan_in and moves its last bit to
-   scan_out.
+3. Set scan_en to 1 with clk low, and give 2,737 clk pulses, the length of
+   the longest chain. At each pulse every chain takes one bit from scan_in
+   and moves its last bit to scan_out.
 4. For a capture, set scan_en to 0 with clk low, give one pulse, and set
    scan_en back to 1 before the next unload.
-5. Unload with 2,736 more pulses while the next pattern is shifted in.
+5. Unload with 2,737 more pulses while the next pattern is shifted in.
 
 The shift is timed at sign-off in mode shift (flow/sdc/shift.sdc) at the
 slow, typical and fast corners, with the board loads of the functional

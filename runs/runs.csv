@@ -62,3 +62,5 @@ signoff-17,sign-off without DRC (12 jobs; --record) on rebuild-1,0.030,0,0.050,,
 eco-timing-2,second ECO pass with the electrical step (14 threads) to the sealed GDS,0.030,0,0.050,,,0,,0 router markers; 1 diode for the antenna margin; 0 antenna violations; 0 pins within 10%,73634,1.409,"commit feafe88 on rebuild-1's first pass: 5 drivers over slew or capacitance on the margin parasitics, 3 sized up and 2 buffered (hold14149 among them); 13 hold buffers; 21 changed cells, 46 nets rerouted; 43 min with finish and seal (runs/release-1.rst)"
 signoff-18,sign-off (full run; 14 jobs; --record) on eco-timing-2,0.030,0,0.050,,,0,,LVS 26 of 26; DRC: no counted marker (6572 s); SIGNOFF PASS,73634,1.409,"commit fa6d27a: 29 passed; setup +0.031 ns slow (out_data window), core clock +0.135; hold +0.050 fast; shift setup +0.542; electrical 19 of 19; power 166.8 mW; IR 0.92% 0.69%; 114 min with the own checks (runs/release-1.rst)"
 release-1,release sign-off (make signoff THREADS=14 SIGNOFF_ARGS=--release; 14 jobs) from a clean checkout of 65cda07 on eco-timing-2,0.030,0,0.050,,,0,,LVS 26 of 26; DRC: no counted marker with the release deck (591 rules; the kit's extra rules are not run for over 10000 cells); SIGNOFF PASS,73634,1.409,"release 1.0: 30 passed, record 21 of 21 within 2% of signoff-18; every stage found current from the kept build folder (flow step 20 s); 2873 s in all; own checks 7 of 7 (runs/release-1.rst)"
+rebuild-2,make sealed from a clean checkout of 724f443 with an empty build folder (12 threads): flow to the sealed GDS in 8331 s,0.139,0,0.050,,,0,,0 router markers; 101 diodes in 3 margin rounds; 0 antenna violations; 0 pins within 10%,73069,1.402,"core reset and lane-enable mends (724f443); session estimates after the second pass; first ECO pass 31 min, 749 changed cells, 179 driver buffers; second pass 4 driver buffers and 3 electrical changes, 16 changed cells (runs/rebuild-2.rst)"
+signoff-19,sign-off (make signoff THREADS=14 SIGNOFF_ARGS=--record at 194739d; 14 jobs) on rebuild-2,0.102,0,0.050,,,0,,LVS 26 of 26; DRC: 863 rules and density with no counted marker (4524 s); SIGNOFF PASS,73069,1.402,"29 passed; setup +0.102 ns slow (in_ready), core clock +0.140, out_data +0.234; hold +0.050 fast; shift setup +0.601; electrical 19 of 19; mutants 30 of 30 and 20 of 20; power 166.1 mW; IR 0.89% 0.69%; own checks 7 of 7; 4723 s in all (runs/rebuild-2.rst)"
