@@ -545,7 +545,7 @@ def build(args, staging):
     stage = "make handoff"
     made = {
         f"{TOP}.pg.v.gz": ("make handoff (write_verilog -include_pwr_gnd on 6_final.odb)", "6_final.odb"),
-        f"{TOP}.lef": ("make views (generate_abstract on 6_final.odb)", None),
+        f"{TOP}.lef": ("make views (generate_abstract on 6_final.odb under flow.sdc)", None),
         "func.sdc": ("committed flow/sdc/func.sdc", None),
         "shift.sdc": ("committed flow/sdc/shift.sdc", None),
         "pad_list.csv": (f"{stage} (6_final.odb, flow/pads.csv)", None),
@@ -556,7 +556,7 @@ def build(args, staging):
         "signoff.rst": (f"sign-off run {args.run} (report.json)", None),
     }
     for corner in VIEW_CORNERS:
-        made[f"{TOP}_{corner}.lib"] = (f"make views (generate_abstract, {corner} corner)", None)
+        made[f"{TOP}_{corner}.lib"] = (f"make views (generate_abstract under flow.sdc, {corner} corner)", None)
     entries = []
     for name, source, made_by in compressed:
         entries.append((name, made_by, commit, (contents[name], os.path.basename(source))))
