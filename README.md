@@ -8,79 +8,81 @@ SRAM banks and return each group's interaction list over a 32-bit DDR output
 link. The chip is built in IHP SG13G2 with OpenROAD-flow-scripts as one flat
 level, twe_chip, with its pad ring for a 100-lead QFN, at 118 MHz.
 
-![Routed and filled layout](runs/release.png)
+![Routed and filled layout](runs/rebuild-2.png)
 
-The released layout, as main builds it (eco-timing-2, judged by
-release-1; cells shown): 92 pads, the eight node-bank macros in four pairs
-in the south half with their register channels, the two list-buffer macros
-in the north, the two lanes side by side between them, the output register
-strip along the east and north edges, and the 350 um keep-out in the
-north-east corner.
+The layout that main builds (rebuild-2, judged by signoff-19; cells
+shown): 92 pads, the eight node-bank macros in four pairs in the south
+half with their register channels, the two list-buffer macros in the
+north, the two lanes side by side between them, the output register strip
+along the east and north edges, and the 350 um keep-out in the north-east
+corner.
 
-## Release 1.0
+## Release 1.0 and after
 
-Release 1.0 is commit 65cda07. Its release run, release-1, ran
-`make signoff THREADS=14 SIGNOFF_ARGS=--release` from a clean checkout of
-that commit and ended SIGNOFF PASS (30 checks passed; LVS 26 of 26, DRC
-with the release deck, every recorded figure within 2% of signoff-18), and
-the project's own checks after it passed 7 of 7 (runs/release-1.rst). The
-run did not start from an empty build folder: it found every stage current
-in the folder of eco-timing-2. In that folder rebuild-1 had built the
-stages up to the first ECO pass from a clean checkout with an empty
-folder, and eco-timing-2 the second pass and the stages after it. The
-release deck leaves out the kit's extra DRC rules for a design of over
-10,000 cells; signoff-18 ran them on the same GDS and found no marker.
+Release 1.0 is commit 65cda07, tagged v1.0. Its release run, release-1,
+ran `make signoff THREADS=14 SIGNOFF_ARGS=--release` from a clean checkout
+of that commit and ended SIGNOFF PASS (runs/release-1.rst). It found its
+stages in a kept build folder and did not start from an empty one.
 
-The hand-off set in handoff/ (doc/handoff.rst, `make handoff
-HANDOFF_RUN=release-1`) was written from the released layout at commit
-4459d20: the manifest with the size and SHA-256 of the sealed and filled
-GDS (165,236,134 bytes, 960641ef...c45ba435) and of every view, the pad
-list and bonding table for the 100-lead QFN, the scan chains (four of
-2,736 flops), the per-bank slack table and the figures of release-1. The
-GDS, netlists, DEF, SPEF, LEF and Liberty are rebuilt by `make handoff`
-and are not committed. The test note is doc/test.rst.
+Main has moved on from release 1.0. Commit 724f443 mends faults of the
+released design in the core reset command and the lane enables: a core
+reset that dropped a held NODE_WRITE left the tree uncommitted, a
+CORE_RESET status frame that waited for list-buffer room could be
+overtaken by the next walk or erased by a second CORE_RESET, a GROUP sent
+while no lane was enabled held the chip until rst_n, and kept registers
+and macros took inputs, in the cycle in which the walk reset asserts, from
+flops that it clears, on paths that no check times. It also writes the
+hand-off views under the committed functional constraints. The bench has a
+test for each fault that fails on the released RTL. The layout was built
+again from an empty build folder (rebuild-2) and signed off in a full run
+(signoff-19, SIGNOFF PASS). No release run has been made of it yet. The
+ECO passes are stages of the flow that built it, so no ECO script, patch
+or metal change of the release is kept aside.
 
-Open at release 1.0, with reasons, under Status below: a release run from
-an empty build folder, which would also show whether the rebuild repeats
-byte for byte; the kit's antenna deck on the released GDS; the unchecked
-LANE_BITS default; and the violator search written in both ECO passes.
+The hand-off set in handoff/ (doc/handoff.rst) was written from this
+layout by `make handoff HANDOFF_RUN=signoff-19` at commit 078f415: the
+manifest with the size and SHA-256 of the sealed and filled GDS
+(164,576,304 bytes, 27052dbf...aa9ce45b) and of every view, the pad list
+and bonding table for the 100-lead QFN, the scan chains (three of 2,736
+flops and one of 2,737), the per-bank slack table and the figures of
+signoff-19. The GDS, netlists, DEF, SPEF, LEF and Liberty are rebuilt by
+`make handoff` and are not committed. Release 1.0's own set is in the tree
+at v1.0. The test note is doc/test.rst.
 
 ## Targets and results
 
-The chip is signed off on the layout that main builds: signoff-18, a full
-run of `signoff run signoff/twe_chip.toml` in both modes at every corner
-with power fed at the supply pads, ended SIGNOFF PASS (29 checks passed,
-DRC and LVS among them) and recorded runs/signoff.csv. Its layout is
-rebuild-1, built by `make signoff` from a fresh checkout of d9b9c82 with an
-empty build folder, with the second ECO pass and the stages after it run
-again at commit feafe88 (eco-timing-2), which judges slew and capacitance
-after that pass's hold repair. signoff-17 had failed on one pin of
-rebuild-1's own second pass. The figures below are those of signoff-18
-unless a row says otherwise; release-1 read the same figures on the same
-layout.
+The chip is signed off on the layout that main builds: signoff-19, a full
+run of `make signoff THREADS=14 SIGNOFF_ARGS=--record` at commit 194739d,
+which runs `signoff run signoff/twe_chip.toml` in both modes at every
+corner with power fed at the supply pads and then the project's own checks,
+ended SIGNOFF PASS (29 checks passed, DRC and LVS among them; own checks 7
+of 7) and recorded runs/signoff.csv. Its layout is rebuild-2, built by
+`make sealed THREADS=12` from a fresh checkout of 724f443 with an empty
+build folder (runs/rebuild-2.rst). The figures below are those of
+signoff-19 unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | met, +0.135 ns on the core clock | signoff-18 |
-| in_ready, 4 ns board delay into 8 pF | met at the link clock | met, +0.116 ns at slow | signoff-18 |
-| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | met at every corner: setup +0.031 ns and hold +0.134 ns at slow; port skew 0.25 ns at slow | signoff-18 |
-| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-18 |
-| Hold, every corner | >= 0 with 50 ps uncertainty | met in both modes (+0.050 ns at fast) | signoff-18 |
-| Scan shift at 20 MHz | met | setup +0.542 ns (the reset trees under the 8.0 ns bound), hold +0.050 ns; four chains of 2,736 flops shift through in simulation | signoff-18; scan shift on the final netlist of eco-timing-2 |
-| Bank request and return slack, each bank | positive at one latency, routed | request +0.568 to +0.871 ns, return +3.273 to +3.846 ns, SRAM read +1.010 to +1.535 ns; every column positive and every listed endpoint reached | bank-slack on signoff-18's slow parasitics |
-| Bank read latency | at most 4 cycles, same for every bank | 4 in every bank | signoff-18, bench test=workload |
-| Skip loop | at most 7 cycles | 7 | signoff-18, bench test=workload |
-| Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | signoff-18, bench test=workload |
-| Core utilization | 52% at the outline | 52.95% at placement, 59.79% in the final layout (cells and macros over the core less the keep-out) | floorplan check on rebuild-1, layout check on eco-timing-2 |
-| Outline | fixed at RTL freeze | die 8,702,500 um2 (2,950 um square), goal met | signoff-18 |
-| Cells | about 30,000 | 35,380 flat count with two lanes before the lane tag change; 73,634 placed cells in the final layout with scan, the clock trees, repair, hold buffers and antenna diodes (1.409 mm2 of cell area, as sign-off counts them) | synthesis-lanes-3, signoff-18 |
-| Signal layers | Metal1 to Metal5 | 0 um of signal or clock wire on TopMetal1 and TopMetal2 | signoff-18 |
-| Routing | no overflow, no marker | 0 overflowed gcells at global route; 0 router markers; 0 antenna violations, and no gate within 10% of its antenna limit by the router's model | rebuild-1, eco-timing-2, signoff-18 |
-| Static IR drop | at most 3% per rail | VDD 0.92%, VSS 0.69%, fed at the six supply pad pairs; power 166.8 mW | signoff-18 |
-| Electrical | within Liberty's limits | met: no pin over its slew, capacitance or fanout limit at any corner in either mode | signoff-18 |
-| Clock pin slew | at most 150 ps at typical | 125 ps, no pin over | signoff-18 |
-| DRC, LVS, sealed and filled GDS | clean | DRC: 863 rules and density, no counted marker; LVS 26 of 26 | signoff-18 |
-| Function, coverage, mutants | bench passes on RTL and netlists | bench 16 of 16, gate-level 24 of 24, lines 100%, branches 99.5%, mutants 30 of 30 and 20 of 20 | signoff-18 |
+| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | met, +0.140 ns on the core clock | signoff-19 |
+| in_ready, 4 ns board delay into 8 pF | met at the link clock | met, +0.102 ns at slow (the worst setup slack of the chip) | signoff-19 |
+| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | met at every corner: setup +0.234 ns and hold +0.088 ns at slow; port skew 0.17 ns at slow | signoff-19 |
+| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-19 |
+| Hold, every corner | >= 0 with 50 ps uncertainty | met in both modes (+0.050 ns at fast) | signoff-19 |
+| Scan shift at 20 MHz | met | setup +0.601 ns (the reset trees under the 8.0 ns bound), hold +0.050 ns; chains of 2,736, 2,736, 2,736 and 2,737 flops shift through in simulation | signoff-19, scan shift on its final netlist |
+| Bank request and return slack, each bank | positive at one latency, routed | request +0.476 to +1.158 ns, return +3.522 to +4.209 ns, SRAM read +0.857 to +1.603 ns; every column positive and every listed endpoint reached | bank-slack on signoff-19's slow parasitics |
+| Bank read latency | at most 4 cycles, same for every bank | 4 in every bank | signoff-19, bench test=workload |
+| Skip loop | at most 7 cycles | 7 | signoff-19, bench test=workload |
+| Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | signoff-19, bench test=workload |
+| Core utilization | 52% at the outline | 52.0% at placement, 59.65% in the final layout (cells and macros over the core less the keep-out) | layout check of signoff-19 |
+| Outline | fixed at RTL freeze | die 8,702,500 um2 (2,950 um square), goal met | signoff-19 |
+| Cells | about 30,000 | 35,380 flat count with two lanes before the lane tag change; 57,786 synthesized cells; 73,069 placed cells in the final layout with scan, the clock trees, repair, hold buffers and antenna diodes (1.402 mm2 of cell area, as sign-off counts them) | synthesis-lanes-3, signoff-19 |
+| Signal layers | Metal1 to Metal5 | 0 um of signal or clock wire on TopMetal1 and TopMetal2 | signoff-19 |
+| Routing | no overflow, no marker | 0 overflowed gcells at global route; 0 router markers; 0 antenna violations, and no gate within 10% of its antenna limit by the router's model | rebuild-2, signoff-19 |
+| Static IR drop | at most 3% per rail | VDD 0.89%, VSS 0.69%, fed at the six supply pad pairs; power 166.1 mW | signoff-19 |
+| Electrical | within Liberty's limits | met: no pin over its slew, capacitance or fanout limit at any corner in either mode | signoff-19 |
+| Clock pin slew | at most 150 ps at typical | 87 ps, no pin over | signoff-19 |
+| DRC, LVS, sealed and filled GDS | clean | DRC: 863 rules and density, no counted marker; LVS 26 of 26 | signoff-19 |
+| Function, coverage, mutants | bench passes on RTL and netlists | bench 16 of 16, gate-level 24 of 24, lines 99.5%, branches 98.5%, mutants 30 of 30 and 20 of 20 | signoff-19 |
 
 ## Status
 
@@ -94,12 +96,12 @@ Closed:
   control logic, since the lanes run checks the dispatch rotation and the
   prefetch upgrade that the interface note now fixes) are in the landing
   checks; gate-level simulation passes every run on the synthesized and
-  the final netlist (signoff-18);
+  the final netlist (signoff-19);
 - RTL freeze at commit 3278426, with the die (2,950 x 2,950 um) and the
   core (2,229.60 x 2,226.42 um at 360.00, 362.88) fixed (runs/freeze.rst);
 - the flow from synthesis to a routed, sealed and filled GDS, each stage
-  rerun only when its inputs change; four balanced scan chains of 2,736
-  flops, each ending on a core flop, shifted through in simulation in the
+  rerun only when its inputs change; four balanced scan chains (2,736,
+  2,736, 2,736 and 2,737 flops), each ending on a core flop, shifted through in simulation in the
   landing checks and on the final netlist;
 - floorplan and placement from the data flow (runs/place-2.rst): the lanes
   apart, each over its own half of the bank block; the bank channels kept
@@ -109,7 +111,7 @@ Closed:
 - the clock trees: the slot gates clocked from the macro tree net that
   levels their registers with the rest, far register pins behind leaf
   buffers, so that no clock pin reads over 150 ps at typical (118 ps in
-  signoff-16, 125 ps in signoff-18, runs/tree-1.rst);
+  signoff-16, 125 ps in signoff-18, 87 ps in signoff-19, runs/tree-1.rst);
 - metal fill along each layer's routing direction, with bars of
   neighbouring pieces kept 0.6 um apart: the density deck finds no marker;
 - clock-domain crossings listed with their schemes (crossings 5 of 5);
@@ -133,27 +135,48 @@ Closed:
   column lists only the endpoints that its path feeds, and the run fails
   on one that no path reaches;
 - the project's own layout checks (scripts/check_layout.py) on the final
-  layout of eco-timing-2: utilization 59.79% (52.95% at placement),
-  keep-out clear, current density at 0.929 of the technology LEF's DC
-  limit with signoff-18's currents, TM2.bR clear. No SDC limits
+  layout of rebuild-2: utilization 59.65% (52.0% at placement),
+  keep-out clear, current density at 0.906 of the technology LEF's DC
+  limit with signoff-19's currents, TM2.bR clear. No SDC limits
   clock-path slew, so that check does not apply;
-- SIGNOFF PASS in signoff-18 on the layout that main builds, with DRC
-  (no counted marker) and LVS (26 of 26), and runs/signoff.csv recorded
-  from it; signoff/pending is empty. signoff-16 had passed on the layout
-  before the lane tag change (closure-eco-2);
+- SIGNOFF PASS in signoff-19 on the layout that main builds (rebuild-2,
+  from an empty build folder), with DRC (no counted marker) and LVS (26 of
+  26), and runs/signoff.csv recorded from it; signoff/pending is empty.
+  signoff-18 had passed on the layout of release 1.0;
+- the core reset and lane-enable mends (runs/rebuild-2.rst): a held node
+  write is either dropped with the tree kept or written with its clear, the
+  CORE_RESET frame comes before every later walk's frames and each command
+  gets its own, a GROUP with no lane enabled is answered with NO_LANE, and
+  nothing that the core reset keeps changes while it is acknowledged. Each
+  has a bench test that fails on the released RTL;
 - release 1.0 (commit 65cda07, run release-1, SIGNOFF PASS with the
-  release bars), and the hand-off set written from the released layout
-  (`make handoff HANDOFF_RUN=release-1`, doc/handoff.rst and the test note
-  doc/test.rst);
+  release bars), and the hand-off set, now written from the layout of
+  main (`make handoff HANDOFF_RUN=signoff-19`, doc/handoff.rst and the
+  test note doc/test.rst), with LEF and Liberty written under the committed
+  functional constraints;
 - `make signoff` ran in one piece from a fresh checkout through its flow
   step (rebuild-1), and the landing checks hold the global placement clear
   of the keep-out with a 20 um margin during that step;
 
 Open:
-- the release run found its stages in a kept build folder; a release run
-  from an empty build folder (about 4 h of flow and 48 min of release
-  sign-off) has not been made, and with it a second clean run that shows
-  whether the rebuild repeats byte for byte;
+- no release run has been made of the layout of main; release-1 of
+  release 1.0 found its stages in a kept build folder. A release run from
+  an empty build folder (about 2 h 20 min of flow at 12 threads on this
+  machine and the release sign-off) has not been made, and with it a
+  second clean run that shows whether the rebuild repeats byte for byte;
+- the decoder term of the core reset hold's assertion (no node write
+  grant, tree commit or clear, or register write while the acknowledge is
+  high) was not seen failing on the released RTL in any bench run, since
+  the acknowledge would have to rise in the one cycle of such an event; the
+  bank and list-buffer terms were. The hold rests on the acknowledge
+  gating those terms, not on timing through clear pins, which no check
+  does;
+- the bench's receiver still lets two words start after out_ready is
+  sampled low, which is looser than the interface note's rule that a word
+  starts only after out_ready was sampled high;
+- the interface note leaves open the link reset's timing when in_ready is
+  already low at the command, when in_ready rises after a link reset, and
+  the input FIFO's nearly-full threshold;
 - the kit's antenna deck was not run on the new GDS; the 10% margin rests
   on the router's model and on the 1.2% difference between the two that a
   stricter copy of the deck showed on the layout before (runs/clean-1.rst);
