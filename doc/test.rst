@@ -127,6 +127,9 @@ plusargs.
   tree and prints the rate, bank latency and skip-loop figures.
 - ``test=banks`` reads the bank monitors, with walks on every lane released
   onto the same banks at once.
+- Wherever the bench reads the monitors (``test=workload``, ``test=banks``
+  and ``test=registers``), every bank must report a read latency of exactly
+  4 cycles and LOOP a skip loop of exactly 7, least and most alike.
 - ``test=resets_core``, also at ``phase_ps=6100`` with six rounds, sends core
   reset commands in each phase of a packet transfer, back to back and beside
   link resets.

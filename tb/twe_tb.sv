@@ -36,6 +36,8 @@ module twe_tb;
   localparam logic [7:0] REG_LOOP        = 8'h14;
 
   localparam logic [31:0] MONITOR_RESET = 32'h0000_00FF;
+  localparam int READ_LATENCY = 4;          // core cycles from the grant to the data at the lane
+  localparam int SKIP_LOOP    = 7;          // core cycles from a demand grant to the registered result
   localparam logic [127:0] UNREAD = {4{32'hDEAD_BEEF}};
 
   // BENCH LIMITS
@@ -1393,7 +1395,7 @@ module twe_tb;
     board.check_reg(REG_REFUSED, 32'(expect_refused));
   endtask
 
-  // Every bank measured, least equal to most, and the same for all banks.
+  // Every bank measured, least equal to most, and the same fixed latency for all banks.
   task automatic check_bank_latency(output int latency);
     logic [31:0] value [0:3];
     latency = 0;
@@ -1408,6 +1410,8 @@ module twe_tb;
         fail($sformatf("bank %0d read latency varies from %0d to %0d cycles", b, value[b][7:0], value[b][15:8]));
       else if (value[b][15:0] != value[0][15:0])
         fail($sformatf("bank %0d read latency %0d differs from bank 0's %0d", b, value[b][15:8], value[0][15:8]));
+      else if (value[b][15:8] != 8'(READ_LATENCY))
+        fail($sformatf("bank %0d read latency %0d cycles, not %0d", b, value[b][15:8], READ_LATENCY));
       if (int'(value[b][15:8]) > latency)
         latency = int'(value[b][15:8]);
     end
@@ -1423,6 +1427,8 @@ module twe_tb;
     else if (value[7:0] != value[15:8])
       fail($sformatf("skip loop varies from %0d to %0d cycles, though a result comes a fixed time after its grant",
                      value[7:0], value[15:8]));
+    else if (value[15:8] != 8'(SKIP_LOOP))
+      fail($sformatf("skip loop %0d cycles, not %0d", value[15:8], SKIP_LOOP));
   endtask
 
   // RUN END
