@@ -4,7 +4,7 @@ BUILD ?= build
 CONFIG := signoff/twe_chip.toml
 THREADS ?= 8
 
-.PHONY: all ci bench mutants coverage early check-floorplan check-layout scan-shift scan-shift-placed bonding xcheck model cases signoff handoff clean
+.PHONY: all ci bench mutants coverage early check-floorplan check-layout check-antenna scan-shift scan-shift-placed bonding xcheck model cases signoff handoff clean
 
 all: place
 
@@ -45,6 +45,12 @@ check-floorplan: place
 # The current files are the sign-off command's own, so this runs after signoff run.
 check-layout:
 	python3 scripts/check_layout.py --odb $(FINAL_ODB) --gds $(SEALED_GDS) --ir $(BUILD)/signoff/twe_chip/ir
+
+# The kit's antenna deck on the sealed GDS, read so that a diode or driver counts only from the metal that joins it
+# (scripts/check_antenna.py). It reads the metal and gates inside the macros, which sign-off's antenna check does
+# not see.
+check-antenna:
+	python3 scripts/check_antenna.py --gds $(SEALED_GDS) --out $(BUILD)/antenna --threads $(THREADS)
 
 # The landing checks shift the chains of the placed netlist, which are stitched at global placement.
 scan-shift-placed: place

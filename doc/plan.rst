@@ -587,16 +587,17 @@ clock tree       output link registers, capture branch, slot gate clocks,
                  far sinks, test_mode buffer, slow-corner wire model,
                  electrical repair with margin, timing repair at the slow
                  and fast corners
-routing          global routing capacity, antenna repair after detailed
-                 routing
+routing          global routing capacity, diodes at the macro pins,
+                 antenna repair after detailed routing
 ECO              extraction, out_clk clock delay, capture branch, scan chain
                  end, sizing for slew, reset trees, setup sizing in passes,
                  buffers beside one-size gates, hold repair, overlaps,
-                 names, placement and routing of what changed, antennas,
-                 fill cells
+                 names, diodes at the macro pins, placement and routing of
+                 what changed, antennas, fill cells
 second ECO pass  extraction of the first pass, setup sizing, buffers
-                 beside one-size gates, hold repair, placement and routing
-                 of what changed, antennas, fill cells
+                 beside one-size gates, hold repair, diodes at the macro
+                 pins, placement and routing of what changed, antennas,
+                 fill cells
 finish           extraction, GDS, then the seal ring and fill
 ================ ============================================================
 
@@ -640,6 +641,20 @@ round of the global-route repair ends in an incremental global route, and
 with the last overflow in place one such reroute ran for over 35 minutes
 after 616 diodes. After detailed routing the diodes go on the violating
 nets and only those nets are routed again.
+
+The macros' LEF views give no antenna figures for the metal and the gates
+inside them, so the router's check cannot judge a net that crosses a
+macro's edge. The kit's antenna deck reads them from the GDS, but it
+decides once for the whole net whether a diode protects a gate, so a
+driver that only a higher metal joins also counts on the lower ones. Read
+so that a diode or driver counts only from the metal that joins it (``make
+check-antenna``), the deck found a bank address pin of the previous layout
+at a ratio of 232 against 200 on Metal3. Before global routing, every
+macro input pin and every gate pin that a macro output drives therefore
+gets a diode of its own beside it (3,456 diodes), and only the diodes are
+legalized, so the router joins each one on the lower metals. Each ECO pass
+gives a new diode to any such pin that one of its buffers has moved to
+another net.
 
 The ECO stage works on the routed, filled database. Extraction runs in a
 session of its own, because it drops the router's patches from the database

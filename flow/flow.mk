@@ -35,7 +35,8 @@ KEY_PLACE_GP := $(call stage_key,$(KEY_FLOORPLAN),flow/settings/place.mk flow/sc
 KEY_PLACE := $(call stage_key,$(KEY_PLACE_GP),flow/scripts/region_groups.tcl flow/scripts/hold_regions.tcl)
 KEY_CTS := $(call stage_key,$(KEY_PLACE),flow/settings/cts.mk flow/scripts/pre_cts.tcl \
 	flow/scripts/cts_repair.tcl flow/scripts/cts_tree.tcl)
-KEY_ROUTE := $(call stage_key,$(KEY_CTS),flow/settings/route.mk flow/scripts/route_layers.tcl)
+KEY_ROUTE := $(call stage_key,$(KEY_CTS),flow/settings/route.mk flow/scripts/route_layers.tcl \
+	flow/scripts/macro_diodes.tcl)
 KEY_ECO := $(call stage_key,$(KEY_ROUTE),flow/settings/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco_procs.tcl \
 	flow/scripts/eco.tcl)
 KEY_ECO_TIMING := $(call stage_key,$(KEY_ECO),flow/scripts/eco_timing.tcl)

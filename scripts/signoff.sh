@@ -27,6 +27,18 @@ step() {
 # LAYOUT
 step flow make sealed THREADS="$THREADS"
 
+# STRICT ANTENNA DECK
+# It reads the sealed GDS alone for half an hour or more, so it runs beside the command on two threads.
+antenna_out=build/signoff-logs/antenna_run.log
+make check-antenna THREADS=2 >"$antenna_out" 2>&1 &
+antenna_pid=$!
+antenna_result() {
+  wait "$antenna_pid"
+  local status=$?
+  cat "$antenna_out"
+  return $status
+}
+
 # SIGN-OFF COMMAND
 # Only SIGNOFF PASS is signed off, so an OPEN verdict fails this step too. SIGNOFF_ARGS adds options, for example
 # --release or --record.
@@ -42,6 +54,7 @@ grep "^SIGNOFF" build/signoff-logs/command.log || true
 # OWN CHECKS
 step scan_shift make scan-shift
 step layout make check-layout
+step antenna antenna_result
 # The per-bank table reads the sign-off command's slow-corner parasitics (maximum RC).
 step bank_slack make bank-slack BANK_SLACK_SPEF=build/signoff/twe_chip/parasitics/slow_1p08V_125C.spef
 step xcheck bash scripts/xcheck.sh

@@ -495,6 +495,12 @@ foreach cell $row_cells {
 }
 puts "ECO: [llength $freed] fixed cells freed from overlaps: $freed"
 
+# MACRO PIN DIODES
+# A buffer put in front of a macro pin, or behind a macro output, above leaves that pin without its diode
+# (macro_diodes.tcl), so it gets a new one here.
+source [file join [file dirname [info script]] macro_diodes.tcl]
+puts "ECO: [llength [macro_diodes $::env(MACRO_DIODE)]] macro pin diodes added"
+
 # PLACEMENT OF WHAT CHANGED
 # Cells that were not touched are locked, so that legalisation moves only new and resized cells and those freed
 # above.

@@ -169,6 +169,11 @@ puts "ECO: second pass after repair, with no parasitics yet for the new nets"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# MACRO PIN DIODES
+# As in the first pass, a pin that a new buffer took from its net gets a new diode (macro_diodes.tcl).
+source [file join [file dirname [info script]] macro_diodes.tcl]
+puts "ECO: [llength [macro_diodes $::env(MACRO_DIODE)]] macro pin diodes added"
+
 # PLACEMENT AND ROUTING OF WHAT CHANGED
 set changed [eco_place_changed $before]
 puts "ECO: [llength $changed] new or changed cells"

@@ -18,3 +18,26 @@ proc global_route {args} {
   }
   stock_global_route {*}$args
 }
+
+# MACRO PIN DIODES
+# Placed before the first global route (macro_diodes.tcl). Only the diodes are legalized; every other cell stays
+# where the clock tree stage left it. The in_ready register still overlaps its neighbour here, which the ECO
+# stage frees, so the placement check comes there.
+source [file join [file dirname [info script]] macro_diodes.tcl]
+set macro_block [ord::get_db_block]
+set macro_new [dict create]
+foreach diode [macro_diodes $::env(MACRO_DIODE)] {
+  dict set macro_new [$diode getName] 1
+}
+set macro_held {}
+foreach inst [$macro_block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $macro_new [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend macro_held $inst
+  }
+}
+detailed_placement
+foreach inst $macro_held {
+  $inst setPlacementStatus PLACED
+}
+global_connect

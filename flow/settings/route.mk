@@ -15,3 +15,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # is therefore left to the detailed routing stage (MAX_REPAIR_ANTENNAS_ITER_DRT, five rounds), which inserts
 # diodes on the violating nets of the routed wires and routes only what changed.
 export SKIP_ANTENNA_REPAIR = 1
+# MACRO PIN DIODES
+# One beside each macro input and each gate that a macro output drives (flow/scripts/macro_diodes.tcl), placed
+# before global routing and again in each ECO pass for pins whose net has lost its diode.
+export MACRO_DIODE = sg13g2_antennanp
