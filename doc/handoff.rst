@@ -7,7 +7,7 @@ that go with it, the pad and bonding tables, the scan chains, and the tables
 of the sign-off run that judged the layout. One command writes it into
 ``handoff/``::
 
-    make handoff HANDOFF_RUN=signoff-19
+    make handoff HANDOFF_RUN=signoff-20
 
 Files
 -----

@@ -57,7 +57,7 @@ summary of the final layout follows.
 
 The traced lengths agree with the shift simulation (``make scan-shift``,
 scripts/scan_shift.py), which shifts a random pattern through the final
-netlist. On the layout of rebuild-2 it measured the chains at 2,736,
+netlist. On the layout of rebuild-3 it measured the chains at 2,736,
 2,736, 2,736 and 2,737 shifts.
 
 Shift

@@ -64,3 +64,5 @@ signoff-18,sign-off (full run; 14 jobs; --record) on eco-timing-2,0.030,0,0.050,
 release-1,release sign-off (make signoff THREADS=14 SIGNOFF_ARGS=--release; 14 jobs) from a clean checkout of 65cda07 on eco-timing-2,0.030,0,0.050,,,0,,LVS 26 of 26; DRC: no counted marker with the release deck (591 rules; the kit's extra rules are not run for over 10000 cells); SIGNOFF PASS,73634,1.409,"release 1.0: 30 passed, record 21 of 21 within 2% of signoff-18; every stage found current from the kept build folder (flow step 20 s); 2873 s in all; own checks 7 of 7 (runs/release-1.rst)"
 rebuild-2,make sealed from a clean checkout of 724f443 with an empty build folder (12 threads): flow to the sealed GDS in 8331 s,0.139,0,0.050,,,0,,0 router markers; 101 diodes in 3 margin rounds; 0 antenna violations; 0 pins within 10%,73069,1.402,"core reset and lane-enable mends (724f443); session estimates after the second pass; first ECO pass 31 min, 749 changed cells, 179 driver buffers; second pass 4 driver buffers and 3 electrical changes, 16 changed cells (runs/rebuild-2.rst)"
 signoff-19,sign-off (make signoff THREADS=14 SIGNOFF_ARGS=--record at 194739d; 14 jobs) on rebuild-2,0.102,0,0.050,,,0,,LVS 26 of 26; DRC: 863 rules and density with no counted marker (4524 s); SIGNOFF PASS,73069,1.402,"29 passed; setup +0.102 ns slow (in_ready), core clock +0.140, out_data +0.234; hold +0.050 fast; shift setup +0.601; electrical 19 of 19; mutants 30 of 30 and 20 of 20; power 166.1 mW; IR 0.89% 0.69%; own checks 7 of 7; 4723 s in all (runs/rebuild-2.rst)"
+rebuild-3,make sealed in the checkout of 8fdcc23 with an empty build folder (12 threads): diodes at the macro pins,0.092,0,0.050,,,0,,0 router markers; 3456 macro pin diodes; 1054+86+11+1 diodes in the routing stage's antenna rounds; 89 and 1 margin diodes in the ECO passes; 0 pins within 10%,76390,1.418,"diodes beside every macro input and macro-driven gate (8fdcc23); session estimates after the second pass; first ECO pass 77 min, 600 changed cells, 193 driver buffers, 1 macro pin diode added (runs/rebuild-3.rst)"
+signoff-20,sign-off (make signoff THREADS=13 SIGNOFF_ARGS=--record at 8fdcc23; 13 jobs) on rebuild-3,0.094,0,0.046,,,0,,LVS 26 of 26; DRC: 863 rules and density with no counted marker; strict antenna deck: no marker; SIGNOFF PASS,76390,1.418,"29 passed; setup +0.094 ns slow (core clock), in_ready +0.104; hold +0.046 fast; shift setup +0.633; mutants 30 of 30 and 20 of 20; power 166.1 mW; IR 0.89%; own checks 8 of 8; command 6992 s (runs/rebuild-3.rst)"

@@ -8,9 +8,9 @@ SRAM banks and return each group's interaction list over a 32-bit DDR output
 link. The chip is built in IHP SG13G2 with OpenROAD-flow-scripts as one flat
 level, twe_chip, with its pad ring for a 100-lead QFN, at 118 MHz.
 
-![Routed and filled layout](runs/rebuild-2.png)
+![Routed and filled layout](runs/rebuild-3.png)
 
-The layout that main builds (rebuild-2, judged by signoff-19; cells
+The layout that main builds (rebuild-3, judged by signoff-20; cells
 shown): 92 pads, the eight node-bank macros in four pairs in the south
 half with their register channels, the two list-buffer macros in the
 north, the two lanes side by side between them, the output register strip
@@ -35,54 +35,70 @@ flops that it clears, on paths that no check times. It also writes the
 hand-off views under the committed functional constraints. The bench has a
 test for each fault that fails on the released RTL. The layout was built
 again from an empty build folder (rebuild-2) and signed off in a full run
-(signoff-19, SIGNOFF PASS). No release run has been made of it yet. The
-ECO passes are stages of the flow that built it, so no ECO script, patch
-or metal change of the release is kept aside.
+(signoff-19, SIGNOFF PASS). The ECO passes are stages of the flow that
+built it, so no ECO script, patch or metal change of the release is kept
+aside.
+
+Commit 8fdcc23 puts a diode beside every macro input pin and every gate
+pin that a macro output drives (3,456 diodes), before global routing and
+again in each ECO pass where a buffer takes such a pin off its diode's
+net. The macros' LEF views give no antenna figures for their own metal and
+gates, so neither the router nor sign-off's antenna check could see that a
+bank address pin of the layout that d5cf89a builds stood at 232 against
+200 on Metal3 in the kit's antenna deck read strictly on the GDS. `make
+check-antenna` now runs that reading of the deck on the sealed GDS as a
+step of `make signoff`. Commit 20037c8 makes the bench require the
+specified bank latency (4 cycles) and skip loop (7 cycles) from the
+monitors, which a crossbar stamp counter that counts down had passed. The
+layout was built again from an empty build folder (rebuild-3) and signed
+off in a full run (signoff-20, SIGNOFF PASS, runs/rebuild-3.rst). No
+release run has been made of the layout of main.
 
 The hand-off set in handoff/ (doc/handoff.rst) was written from this
-layout by `make handoff HANDOFF_RUN=signoff-19` at commit 078f415: the
-manifest with the size and SHA-256 of the sealed and filled GDS
-(164,576,304 bytes, 27052dbf...aa9ce45b) and of every view, the pad list
+layout by `make handoff HANDOFF_RUN=signoff-20` (commit 8fdcc23's design
+files): the manifest with the size and SHA-256 of the sealed and filled GDS
+(165,820,116 bytes, 6aeca9ff...c03e3bef) and of every view, the pad list
 and bonding table for the 100-lead QFN, the scan chains (three of 2,736
 flops and one of 2,737), the per-bank slack table and the figures of
-signoff-19. The GDS, netlists, DEF, SPEF, LEF and Liberty are rebuilt by
+signoff-20. The GDS, netlists, DEF, SPEF, LEF and Liberty are rebuilt by
 `make handoff` and are not committed. Release 1.0's own set is in the tree
 at v1.0. The test note is doc/test.rst.
 
 ## Targets and results
 
-The chip is signed off on the layout that main builds: signoff-19, a full
-run of `make signoff THREADS=14 SIGNOFF_ARGS=--record` at commit 194739d,
+The chip is signed off on the layout that main builds: signoff-20, a full
+run of `make signoff THREADS=13 SIGNOFF_ARGS=--record` at commit 8fdcc23,
 which runs `signoff run signoff/twe_chip.toml` in both modes at every
 corner with power fed at the supply pads and then the project's own checks,
-ended SIGNOFF PASS (29 checks passed, DRC and LVS among them; own checks 7
-of 7) and recorded runs/signoff.csv. Its layout is rebuild-2, built by
-`make sealed THREADS=12` from a fresh checkout of 724f443 with an empty
-build folder (runs/rebuild-2.rst). The figures below are those of
-signoff-19 unless a row says otherwise.
+ended SIGNOFF PASS (29 checks passed, DRC and LVS among them; own checks 8
+of 8, the strict antenna deck among them) and recorded runs/signoff.csv.
+Its layout is rebuild-3, built by `make sealed THREADS=12` in the checkout
+of 8fdcc23 with an empty build folder (runs/rebuild-3.rst). The figures
+below are those of signoff-20 unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | met, +0.140 ns on the core clock | signoff-19 |
-| in_ready, 4 ns board delay into 8 pF | met at the link clock | met, +0.102 ns at slow (the worst setup slack of the chip) | signoff-19 |
-| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | met at every corner: setup +0.234 ns and hold +0.088 ns at slow; port skew 0.17 ns at slow | signoff-19 |
-| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-19 |
-| Hold, every corner | >= 0 with 50 ps uncertainty | met in both modes (+0.050 ns at fast) | signoff-19 |
-| Scan shift at 20 MHz | met | setup +0.601 ns (the reset trees under the 8.0 ns bound), hold +0.050 ns; chains of 2,736, 2,736, 2,736 and 2,737 flops shift through in simulation | signoff-19, scan shift on its final netlist |
-| Bank request and return slack, each bank | positive at one latency, routed | request +0.476 to +1.158 ns, return +3.522 to +4.209 ns, SRAM read +0.857 to +1.603 ns; every column positive and every listed endpoint reached | bank-slack on signoff-19's slow parasitics |
-| Bank read latency | at most 4 cycles, same for every bank | 4 in every bank | signoff-19, bench test=workload |
-| Skip loop | at most 7 cycles | 7 | signoff-19, bench test=workload |
-| Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | signoff-19, bench test=workload |
-| Core utilization | 52% at the outline | 52.0% at placement, 59.65% in the final layout (cells and macros over the core less the keep-out) | layout check of signoff-19 |
-| Outline | fixed at RTL freeze | die 8,702,500 um2 (2,950 um square), goal met | signoff-19 |
-| Cells | about 30,000 | 35,380 flat count with two lanes before the lane tag change; 57,786 synthesized cells; 73,069 placed cells in the final layout with scan, the clock trees, repair, hold buffers and antenna diodes (1.402 mm2 of cell area, as sign-off counts them) | synthesis-lanes-3, signoff-19 |
-| Signal layers | Metal1 to Metal5 | 0 um of signal or clock wire on TopMetal1 and TopMetal2 | signoff-19 |
-| Routing | no overflow, no marker | 0 overflowed gcells at global route; 0 router markers; 0 antenna violations, and no gate within 10% of its antenna limit by the router's model | rebuild-2, signoff-19 |
-| Static IR drop | at most 3% per rail | VDD 0.89%, VSS 0.69%, fed at the six supply pad pairs; power 166.1 mW | signoff-19 |
-| Electrical | within Liberty's limits | met: no pin over its slew, capacitance or fanout limit at any corner in either mode | signoff-19 |
-| Clock pin slew | at most 150 ps at typical | 87 ps, no pin over | signoff-19 |
-| DRC, LVS, sealed and filled GDS | clean | DRC: 863 rules and density, no counted marker; LVS 26 of 26 | signoff-19 |
-| Function, coverage, mutants | bench passes on RTL and netlists | bench 16 of 16, gate-level 24 of 24, lines 99.5%, branches 98.5%, mutants 30 of 30 and 20 of 20 | signoff-19 |
+| Core clock, slow corner | 8.474 ns (118 MHz), WNS >= 0 | met, +0.094 ns on the core clock (the worst setup slack of the chip) | signoff-20 |
+| in_ready, 4 ns board delay into 8 pF | met at the link clock | met, +0.104 ns at slow | signoff-20 |
+| Output link, every edge within 1.2 ns of out_clk into 8 pF | met | met at every corner: hold +0.101 ns at slow, setup above in_ready's +0.104 ns; port skew 0.15 ns at slow | signoff-20 |
+| Input link window, 3.0 ns before to 1.5 ns after | met | met | signoff-20 |
+| Hold, every corner | >= 0 with 50 ps uncertainty | met in both modes (+0.046 ns at fast) | signoff-20 |
+| Scan shift at 20 MHz | met | setup +0.633 ns (the reset trees under the 8.0 ns bound), hold +0.046 ns; chains of 2,736, 2,736, 2,736 and 2,737 flops shift through in simulation | signoff-20, scan shift on its final netlist |
+| Bank request and return slack, each bank | positive at one latency, routed | request +0.489 to +1.216 ns, return +3.617 to +4.263 ns, SRAM read +0.948 to +1.566 ns; every column positive and every listed endpoint reached | bank-slack on signoff-20's slow parasitics |
+| Bank read latency | at most 4 cycles, same for every bank | 4 in every bank, required exactly by the bench | signoff-20, bench test=workload |
+| Skip loop | at most 7 cycles | 7, required exactly by the bench | signoff-20, bench test=workload |
+| Sustained rate | >= 0.67 tests per lane and cycle over >= 40,000 cycles | 0.894 over 53,349 cycles, 2,048-node tree | signoff-20, bench test=workload |
+| Core utilization | 52% at the outline | 52.0% at placement, 59.98% in the final layout (cells and macros over the core less the keep-out) | layout check of signoff-20 |
+| Outline | fixed at RTL freeze | die 8,702,500 um2 (2,950 um square), goal met | signoff-20 |
+| Cells | about 30,000 | 35,380 flat count with two lanes before the lane tag change; 57,786 synthesized cells; 76,390 placed cells in the final layout with scan, the clock trees, repair, hold buffers and antenna diodes, 3,456 of them at the macro pins (1.418 mm2 of cell area, as sign-off counts them) | synthesis-lanes-3, signoff-20 |
+| Signal layers | Metal1 to Metal5 | 0 um of signal or clock wire on TopMetal1 and TopMetal2 | signoff-20 |
+| Routing | no overflow, no marker | 0 overflowed gcells at global route; 0 router markers; 0 antenna violations, and no gate within 10% of its antenna limit by the router's model | rebuild-3, signoff-20 |
+| Antennas in the GDS, macros included | within the kit's limits | no marker from the kit's antenna deck read so that a diode or driver counts only from the metal that joins it (`make check-antenna`, which stands in for sign-off's antenna check at the macro pins) | signoff-20 |
+| Static IR drop | at most 3% per rail | VDD 0.89%, VSS 0.69%, fed at the six supply pad pairs; power 166.1 mW | signoff-20 |
+| Electrical | within Liberty's limits | met: no pin over its slew, capacitance or fanout limit at any corner in either mode | signoff-20 |
+| Clock pin slew | at most 150 ps at typical | 78 ps, no pin over | signoff-20 |
+| DRC, LVS, sealed and filled GDS | clean | DRC: 863 rules and density, no counted marker; LVS 26 of 26 | signoff-20 |
+| Function, coverage, mutants | bench passes on RTL and netlists | bench 16 of 16, gate-level 24 of 24, lines 99.5%, branches 98.5%, mutants 30 of 30 and 20 of 20 | signoff-20 |
 
 ## Status
 
@@ -96,7 +112,7 @@ Closed:
   control logic, since the lanes run checks the dispatch rotation and the
   prefetch upgrade that the interface note now fixes) are in the landing
   checks; gate-level simulation passes every run on the synthesized and
-  the final netlist (signoff-19);
+  the final netlist (signoff-20);
 - RTL freeze at commit 3278426, with the die (2,950 x 2,950 um) and the
   core (2,229.60 x 2,226.42 um at 360.00, 362.88) fixed (runs/freeze.rst);
 - the flow from synthesis to a routed, sealed and filled GDS, each stage
@@ -111,7 +127,8 @@ Closed:
 - the clock trees: the slot gates clocked from the macro tree net that
   levels their registers with the rest, far register pins behind leaf
   buffers, so that no clock pin reads over 150 ps at typical (118 ps in
-  signoff-16, 125 ps in signoff-18, 87 ps in signoff-19, runs/tree-1.rst);
+  signoff-16, 125 ps in signoff-18, 87 ps in signoff-19, 78 ps in
+  signoff-20, runs/tree-1.rst);
 - metal fill along each layer's routing direction, with bars of
   neighbouring pieces kept 0.6 um apart: the density deck finds no marker;
 - clock-domain crossings listed with their schemes (crossings 5 of 5);
@@ -135,14 +152,22 @@ Closed:
   column lists only the endpoints that its path feeds, and the run fails
   on one that no path reaches;
 - the project's own layout checks (scripts/check_layout.py) on the final
-  layout of rebuild-2: utilization 59.65% (52.0% at placement),
-  keep-out clear, current density at 0.906 of the technology LEF's DC
-  limit with signoff-19's currents, TM2.bR clear. No SDC limits
+  layout of rebuild-3: utilization 59.98% (52.0% at placement),
+  keep-out clear, current density at 0.903 of the technology LEF's DC
+  limit with signoff-20's currents, TM2.bR clear. No SDC limits
   clock-path slew, so that check does not apply;
-- SIGNOFF PASS in signoff-19 on the layout that main builds (rebuild-2,
+- SIGNOFF PASS in signoff-20 on the layout that main builds (rebuild-3,
   from an empty build folder), with DRC (no counted marker) and LVS (26 of
-  26), and runs/signoff.csv recorded from it; signoff/pending is empty.
-  signoff-18 had passed on the layout of release 1.0;
+  26), and runs/signoff.csv recorded from it. signoff-19 had passed on
+  rebuild-2 and signoff-18 on the layout of release 1.0;
+- antenna diodes at the macro pins (runs/rebuild-3.rst): one beside each
+  of the 3,456 macro inputs and macro-driven gate inputs, and no marker
+  from the strict reading of the kit's antenna deck on the sealed GDS.
+  Sign-off's own antenna check reads the macros only by their LEF views,
+  so signoff/pending keeps a tool row for it, with `make check-antenna`
+  standing in as a step of `make signoff`;
+- the bench requires the bank monitors to read exactly 4 cycles and LOOP
+  exactly 7, which a crossbar stamp counter counting down had passed;
 - the core reset and lane-enable mends (runs/rebuild-2.rst): a held node
   write is either dropped with the tree kept or written with its clear, the
   CORE_RESET frame comes before every later walk's frames and each command
@@ -151,7 +176,7 @@ Closed:
   has a bench test that fails on the released RTL;
 - release 1.0 (commit 65cda07, run release-1, SIGNOFF PASS with the
   release bars), and the hand-off set, now written from the layout of
-  main (`make handoff HANDOFF_RUN=signoff-19`, doc/handoff.rst and the
+  main (`make handoff HANDOFF_RUN=signoff-20`, doc/handoff.rst and the
   test note doc/test.rst), with LEF and Liberty written under the committed
   functional constraints;
 - `make signoff` ran in one piece from a fresh checkout through its flow
@@ -162,8 +187,11 @@ Open:
 - no release run has been made of the layout of main; release-1 of
   release 1.0 found its stages in a kept build folder. A release run from
   an empty build folder (about 2 h 20 min of flow at 12 threads on this
-  machine and the release sign-off) has not been made, and with it a
-  second clean run that shows whether the rebuild repeats byte for byte;
+  machine and the release sign-off) has not been made. rebuild-3 came from
+  an empty build folder but from different flow files than rebuild-2, and
+  its synthesized netlist already differs from rebuild-2's in the checkout
+  path that Yosys writes into the source attributes, so a byte-for-byte
+  rebuild needs the same checkout path;
 - the decoder term of the core reset hold's assertion (no node write
   grant, tree commit or clear, or register write while the acknowledge is
   high) was not seen failing on the released RTL in any bench run, since
@@ -177,9 +205,12 @@ Open:
 - the interface note leaves open the link reset's timing when in_ready is
   already low at the command, when in_ready rises after a link reset, and
   the input FIFO's nearly-full threshold;
-- the kit's antenna deck was not run on the new GDS; the 10% margin rests
-  on the router's model and on the 1.2% difference between the two that a
-  stricter copy of the deck showed on the layout before (runs/clean-1.rst);
+- the strict antenna deck takes about an hour beside the sign-off
+  command and is not in the landing checks, so a layout change is judged
+  by it only in `make signoff`; the figure of 232 for the layout of
+  d5cf89a is the one reported with the fault and was not measured here;
+- sign-off's antenna check cannot judge nets into the macros (the tool
+  row in signoff/pending);
 - twe_lane and twe_node_bank take LANE_BITS as a parameter with a
   default of 1, and nothing checks that LANE fits it. twe_core passes
   $clog2(LANES), so the chip is right, but a lane instantiated alone with
