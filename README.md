@@ -55,8 +55,8 @@ off in a full run (signoff-20, SIGNOFF PASS, runs/rebuild-3.rst). No
 release run has been made of the layout of main.
 
 The hand-off set in handoff/ (doc/handoff.rst) was written from this
-layout by `make handoff HANDOFF_RUN=signoff-20` at commit b5e0879, whose design
-files): the manifest with the size and SHA-256 of the sealed and filled GDS
+layout by `make handoff HANDOFF_RUN=signoff-20` at commit b5e0879: the
+manifest with the size and SHA-256 of the sealed and filled GDS
 (165,820,116 bytes, 6aeca9ff...c03e3bef) and of every view, the pad list
 and bonding table for the 100-lead QFN, the scan chains (three of 2,736
 flops and one of 2,737), the per-bank slack table and the figures of
