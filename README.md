@@ -211,6 +211,9 @@ Open:
   d5cf89a is the one reported with the fault and was not measured here;
 - sign-off's antenna check cannot judge nets into the macros (the tool
   row in signoff/pending);
+- the pad cells' core-side pins get no diode of their own. The strict
+  deck found no marker on their nets in rebuild-3, but no step places one
+  there if a later route changes that;
 - twe_lane and twe_node_bank take LANE_BITS as a parameter with a
   default of 1, and nothing checks that LANE fits it. twe_core passes
   $clog2(LANES), so the chip is right, but a lane instantiated alone with
